@@ -22,4 +22,23 @@ module fakeram_256x64 (
         end
     end
 
+    // READ ONCE PER WRITE
+    // The slice reads each stored pair once, so a second read of a word with no
+    // write between is an SRAM enable that it must not make. Words never written
+    // are left out, because accesses before reset has acted are not judged.
+    bit [255:0] written = '0;
+    bit [255:0] unread  = '0;
+
+    always @(posedge clk) begin
+        if (ce_in && we_in) begin
+            written[addr_in] = 1'b1;
+            unread[addr_in]  = 1'b1;
+        end else if (ce_in) begin
+            if (written[addr_in] && !unread[addr_in]) begin
+                $error("%m: word %02h read again with no write since its last read", addr_in);
+            end
+            unread[addr_in] = 1'b0;
+        end
+    end
+
 endmodule

@@ -10,6 +10,7 @@ module tbu_tb;
     localparam longint RUN_CYCLES          = 400000;
     localparam int     MAX_ERRORS          = 10;
     localparam int     BATCH_CYCLES_BOUND  = 8500;
+    localparam int     SORT_CYCLES_BOUND   = 2810;     // proj_last to proj_ready, workload batches
     localparam int     LAST_READY_LOW      = 8;        // proj_ready low after proj_last
     localparam int     SORT_PASSES         = 5;        // fewest passes at any BUCKETS
     localparam int     RELEASE_READY_LOW   = 2;        // proj_ready low after rst_n rises
@@ -130,6 +131,8 @@ module tbu_tb;
     int     proj_batch        = 1;
     int     last_ready_low    = 0;
     int     last_ready_window = LAST_READY_LOW;
+    longint sort_start        = 0;
+    int     slowest_sort      = 0;
     int     release_count     = RELEASE_READY_LOW + 1;
     bit     batch_started     [1:MAX_BATCHES];
     longint batch_first_cycle [1:MAX_BATCHES];
@@ -391,6 +394,7 @@ module tbu_tb;
                 end
                 release_count  = 0;
                 last_ready_low = 0;
+                sort_start     = 0;
             end else if (release_count < RELEASE_READY_LOW) begin
                 release_count++;
                 if (proj_ready) begin
@@ -421,6 +425,12 @@ module tbu_tb;
                 end
                 last_ready_low--;
             end
+            if (sort_start != 0 && proj_ready) begin
+                if (cycle - sort_start > longint'(slowest_sort)) begin
+                    slowest_sort = int'(cycle - sort_start);
+                end
+                sort_start = 0;
+            end
             if (proj_valid && proj_ready) begin
                 progress = 1'b1;
                 if (proj_batch <= MAX_BATCHES && !batch_started[proj_batch]) begin
@@ -430,6 +440,7 @@ module tbu_tb;
                 if (proj_last) begin
                     last_ready_window = proj_batch <= batch_count ? batch_sort_low[proj_batch] : LAST_READY_LOW;
                     last_ready_low    = last_ready_window;
+                    sort_start        = cycle;
                     proj_batch++;
                 end
             end
@@ -915,6 +926,17 @@ module tbu_tb;
             $display("FIGURE batch_cycles %0d", slowest);
             if (slowest > BATCH_CYCLES_BOUND) begin
                 fail($sformatf("the slowest batch takes %0d cycles, over the specification's %0d", slowest, BATCH_CYCLES_BOUND));
+            end
+
+            // Evenly spread keys seldom fill a conflict FIFO, so a pass that
+            // stalls without a full FIFO shows here first.
+            $display("slowest sort %0d cycles from proj_last to proj_ready, %s the specification's %0d", slowest_sort,
+                     slowest_sort <= SORT_CYCLES_BOUND ? "within" : "over", SORT_CYCLES_BOUND);
+            if (slowest_sort == 0) begin
+                fail("no workload batch saw proj_ready rise after its proj_last handshake");
+            end else if (slowest_sort > SORT_CYCLES_BOUND) begin
+                fail($sformatf("the slowest sort takes %0d cycles from proj_last to proj_ready, over the specification's %0d",
+                               slowest_sort, SORT_CYCLES_BOUND));
             end
         end
     endtask
