@@ -122,6 +122,26 @@ cell area                          3,956 um2     4,015 um2     4,015 um2
 utilization (cells and SRAMs)      54.9%         55.5%         55.5%
 =================================  ============  ============  ============
 
+Sign-off after the pending row's removal (run 16)
+-------------------------------------------------
+
+The whole sign-off run was repeated on the run 15 layout at commit
+``4be2de4``, whose slice stages are unchanged since ``cc8a79f``, with the
+stale row gone. Every check passed and the slice is signed off:
+
+::
+
+   PASS  slack        36 of 36 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   figures: setup_slack_ns=0.016146 hold_slack_ns=0.002096 power_mw=53.706
+   SIGNOFF PASS tbu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The run took 65 minutes on eight threads, most of it in the routing and
+DRC decks and the mutants.
+
 Not met or not run
 ------------------
 

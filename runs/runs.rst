@@ -185,3 +185,14 @@ was not reached.
      - 0
      - 4,015
      - Slice clock tree, routing and views
+   * - 16
+     - ``4be2de4``
+     - slice
+     - whole sign-off run on the run 15 layout: SIGNOFF PASS
+     - +16.1
+     - 0.0
+     - +2.1
+     - 0
+     - 0
+     - 4,015
+     - Slice clock tree, routing and views

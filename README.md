@@ -41,11 +41,12 @@ and on the SRAM's typical-only view, so they are estimates.
 | static IR drop | 3% in all, 1.5% a level | slice 0.41% (sign-off); top 1.29% VDD, 1.18% VSS (estimate on the clocked top) | 14, 12 |
 | core skew across the hierarchy | at most 100 ps | slice registers against the top's mean arrival: +7.0 ps at SS, +24.9 ps at FF (estimate at the clock tree); slice's own skew 54 ps | 12, 14 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, with listed exclusions | `3b28c1f` |
-| hold at FF, DRC, LVS, routing | clean | slice: hold +2.1 ps, routing, LVS and DRC clean (run 15; run 14 had 1,554 V5 spacing markers in the supply cuts, since fixed); top: not routed | 14, 15 |
+| hold at FF, DRC, LVS, routing | clean | slice: hold +2.1 ps, routing, LVS and DRC clean, SIGNOFF PASS (run 16; run 14 had 1,554 V5 spacing markers in the supply cuts, since fixed); top: not routed | 14, 16 |
 
 ## Status
 
-Signed off: nothing yet. No level has SIGNOFF PASS.
+Signed off: the slice (`tbu_slice`), SIGNOFF PASS in run 16 (commit
+`4be2de4`, the run 15 layout). The top has no whole sign-off run yet.
 
 RTL freeze is declared at commit `d31ac82` (see the specification's "RTL
 freeze" section). A later RTL change needs a reason from a report, a review
@@ -65,18 +66,16 @@ Closed:
   a session each) and whole `signoff run`s: run 14 failed on 1,554 V5
   spacing markers in the supply cuts and four unread key bits; run 15
   (commit `cc8a79f`, the cuts spaced and the bits allowed) passed every
-  check it judged, its only failing item being a pending row that no
-  longer applied, now removed. Sign-off has not been run again since that
-  removal, so SIGNOFF PASS for the slice is expected but not yet observed;
+  check it judged, its only failing item being a stale pending row, and
+  run 16 on the same layout, with the row removed, gave SIGNOFF PASS;
 * the top's power grid (IR estimate 1.29% against 1.5%), its register slices
   held by the east pins, its own clock tree with an H-tree to the slices,
   and global routing with no overflow (run 12);
 
 Open (each listed in `signoff/pending` with its figure):
 
-* a whole `signoff run` of the slice after the pending row's removal, to
-  observe SIGNOFF PASS; the slice's hold at FF (+2.1 ps) is below the 4 to
-  6 ps that flat timing can lose inside a block;
+* the slice's hold at FF (+2.1 ps) is below the 4 to 6 ps that flat
+  timing can lose inside a block;
 * the top's detailed routing, fill, GDS, views and whole `signoff` run: on
   global routes the nets that should cross the slices on the reserved M6
   tracks go round them through the channels (WNS -199 ps), and detailed
