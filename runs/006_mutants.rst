@@ -61,3 +61,79 @@ the first pass, yet the scatter's fill and stall mutants survive it, so a
 FIFO is still never held full long enough to show a wrong stall. Longer
 conflicts in later passes, and ready patterns keyed to the word after a
 boundary, are the next tests.
+
+Third run, on the slice's last survivors
+----------------------------------------
+
+The mutant check of the slice on commit ``4be2de4`` met its bars with three
+survivors, none of which changes a word at the ports:
+
+* ``tbu_slice.sv:264``, ``pass_bank == BANK`` stuck at 1 in
+  ``g_port[2].pass_hit``. SRAM 2 is also read on every pass read of set A,
+  and its macro register then holds a word that nothing selects.
+* ``tbu_slice_scatter.sv:221``, ``fill == 3'd3`` inverted in one bank's
+  ``filling``. The pass holds for a cycle on every beat whose two writes
+  meet in that bank, not only when its FIFO is full. The workload still
+  finished within 8,500 cycles.
+* ``tbu_slice_scatter.sv:279``, ``|stage_valid`` stuck at 0 in
+  ``writes_idle``.
+
+The specification now says that every stored pair is read once by each pass
+and by the drain, and that a pass stalls only on a full conflict FIFO, so
+that ``proj_ready`` returns within 2,810 cycles of each workload batch's
+``proj_last`` handshake. The macro model fails a second read of a word with
+no write between, and the workload run fails on the sort bound (commit
+``0de6ecd``). Neither adds a run.
+
+We applied each mutation to a scratch copy of the RTL. The extra SRAM 2 read
+stops the empty run with:
+
+.. code-block:: text
+
+   %Error: fakeram_model.sv:38: Assertion failed in tbu_tb.dut.u_slice_0.u_sram_2.u_ram:
+   tbu_tb.dut.u_slice_0.u_sram_2.u_ram: word 00 read again with no write since its last read
+
+The inverted fill test fails the workload run on whichever bank it is
+placed:
+
+==========================  ===================  ======
+copy                        slowest sort cycles  result
+==========================  ===================  ======
+design                      2,789                pass
+mutant on bank 0            2,948                fail
+mutant on bank 1            2,957                fail
+mutant on bank 2            2,950                fail
+mutant on bank 3            2,950                fail
+mutant on all four banks    3,439                fail
+==========================  ===================  ======
+
+The design leaves 21 cycles of the bound. Over the six workload batches,
+slice 0 meets 3,141 beats with both writes in one bank and holds on none of
+them, and the eight slices hold for 13 cycles in all. The all-bank copy was
+measured with a scratch probe and failed the 8,500-cycle bound as well.
+
+The ``writes_idle`` mutant can't be caught by any test. The sequencer reads
+``writes_idle`` only in its START and FLUSH phases. FLUSH begins the cycle
+after ``lookup_done``, when the digit stage is empty, so the write stage
+still holds a beat only if the pass held in the cycle before. A hold always
+follows a FIFO reaching four entries, so that FIFO is still queued then and
+``writes_idle`` is low with or without the stage term. START follows the
+prefix sum, which takes at least 33 cycles, and the write stage is empty
+long before. On a scratch copy with the mutant, eight bench runs gave the
+same batch cycles and sort times as the design. It stays listed.
+
+The mutant check of the slice on commit ``0de6ecd`` then left only the
+``writes_idle`` mutant, and the bench of both levels passed (43 s of runs
+at the slice, 46 s at the top, against the 40 s guideline as before):
+
+=======================  ==============================  ==============
+draw                     ``4be2de4``                     ``0de6ecd``
+=======================  ==============================  ==============
+all 30                   29 caught (8 set aside first)   30 caught
+control logic 20         18 caught                       19 caught
+=======================  ==============================  ==============
+
+The eight mutants that the first check set aside as changing only unused
+reads or idle RAM pins were drawn again and caught, since the macro model
+now sees extra reads. Neither check was run with gate-level simulation, and
+the top's own mutant check was not repeated.
