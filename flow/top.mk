@@ -79,15 +79,8 @@ $(TOP)/7_groute.odb: $(TOP)/7_groute.stamp
 	$(TOP_ENV) $(TOP_VIEWS) SLICE_CLOCK_LOG=$(SLICE_CLOCK_LOG) $(OPENROAD) flow/top/groute.tcl \
 	    $(call logged,$(TOP)/logs/7_groute.log)
 
-# Straight guides for the nets that cross the slices
-$(TOP)/7_1_guides.stamp: $(TOP)/7_groute.odb FORCE
-	$(call stamp,$(TOP)/7_groute.odb flow/top/guides.py)
-$(TOP)/7_1_guides.odb: $(TOP)/7_1_guides.stamp
-	$(TOP_ENV) $(OPENROAD_PYTHON) flow/top/guides.py $(call logged,$(TOP)/logs/7_1_guides.log)
-	@tail -n 1 $(TOP)/logs/7_1_guides.log
-
-$(TOP)/8_route.stamp: $(TOP)/7_1_guides.odb FORCE
-	$(call stamp,$(TOP)/7_1_guides.odb $(TOP_BACKEND) flow/top/route.tcl)
+$(TOP)/8_route.stamp: $(TOP)/7_groute.odb FORCE
+	$(call stamp,$(TOP)/7_groute.odb $(TOP_BACKEND) flow/top/route.tcl)
 $(TOP)/8_route.odb: $(TOP)/8_route.stamp
 	$(TOP_ENV) $(TOP_VIEWS) SLICE_CLOCK_LOG=$(SLICE_CLOCK_LOG) $(OPENROAD) flow/top/route.tcl \
 	    $(call logged,$(TOP)/logs/8_route.log)
