@@ -61,7 +61,9 @@ Closed:
 * the Python reference model and the full RTL at full size, frozen;
 * the self-checking testbench with twelve runs at both levels, the latency
   test and the held-word check; coverage 100% of lines and branches at both
-  levels, now in CI; the top's mutant check catches every drawn mutant;
+  levels, now in CI; the top's mutant check catches every drawn mutant, and
+  the slice's catches all but one after a read-once check in the SRAM model
+  and a sort-time bound in the workload run;
 * the slice from RTL to routed GDS, views (LEF, and Liberty per corner in
   a session each) and whole `signoff run`s: run 14 failed on 1,554 V5
   spacing markers in the supply cuts and four unread key bits; run 15
@@ -84,7 +86,8 @@ Open (each listed in `signoff/pending` with its figure):
 * the slice's routed utilization (55.5%) is over the 52% +- 3% target;
 * flat timing across the hierarchy and DFM compliance of the top need the
   routed top;
-* three slice mutants survive (the pending list names them).
+* one slice mutant survives (`tbu_slice_scatter.sv:279`); a hand argument,
+  not a proof, says no test can tell it apart (the pending list has it).
 * `make signoff` and `make handoff` are written (`flow/signoff.mk`) but have
   not been run end to end, since the top does not reach GDS yet.
 
