@@ -112,7 +112,8 @@ slice 0 meets 3,141 beats with both writes in one bank and holds on none of
 them, and the eight slices hold for 13 cycles in all. The all-bank copy was
 measured with a scratch probe and failed the 8,500-cycle bound as well.
 
-The ``writes_idle`` mutant can't be caught by any test. The sequencer reads
+We argue that no test can catch the ``writes_idle`` mutant. The argument
+is by hand and was not proved formally. The sequencer reads
 ``writes_idle`` only in its START and FLUSH phases. FLUSH begins the cycle
 after ``lookup_done``, when the digit stage is empty, so the write stage
 still holds a beat only if the pass held in the cycle before. A hold always
