@@ -40,8 +40,32 @@ reason = "the core reset is asserted asynchronously and released through the res
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["ring_rst_n"]
-reason = "the ring reset is synchronous to ring_clk and reaches the core only through synchronizers"
+from = ["u_ring_cdc.request", "u_ring_cdc.acknowledge", "u_ring_cdc.drop_seen", "u_ring_cdc.busy", "u_ring_cdc.reload_needed", "u_reset_ctrl.sync_q[1]"]
+reason = "the configuration handshake and the core's status cross the ring boundary as single-bit flags, each through a two-stage tbu_sync, the core's reset state among them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_cdc.hold_tiles_x_m1", "u_ring_cdc.hold_tiles_y_m1"]
+reason = "the held configuration word is loaded only when a transfer starts, with no request outstanding, and the core takes it on config_take, which follows from the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+modes = ["func"]
+reason = "the slices' scan inputs pass straight through the top; in functional mode scan_en holds every slice chain deselected, so nothing is captured from them"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_out_data[5]"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "chain 56 ends on the ring_clk output register and is observed only in shift mode, where its scan output is timed on ring_clk; the functional constraints hold scan_out to one core period only"
+
+[[allow]]
+what = "unread_input"
+names = ["proj_data[32]", "proj_data[33]", "proj_data[34]", "proj_data[48]", "proj_data[49]", "proj_data[50]"]
+reason = "the three fraction bits of mean_x and mean_y are unread, since the tile rectangle and test use the mean floored to whole pixels (specification, Tile grid and rectangle)"
 
 [[coverage.exclude]]
 module = "tbu_slice_ctrl"

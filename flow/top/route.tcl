@@ -41,8 +41,9 @@ foreach inst [$block getInsts] {
 # DETAILED ROUTE
 # The guides come from the global route stored in the database. Over the
 # slices most of the first pass's markers are on M6, V5 and V6 where wires
-# enter the reserved tracks, and further passes took about as long as the
-# first, so the stage stops after one pass and hands its markers on.
+# crowd the reserved tracks. On a quarter of the top a second pass had taken
+# away only an eighth of them by 40% of its sweep, so the stage stops after
+# one pass and hands its markers on.
 detailed_route \
     -output_drc $reports/8_route_drc.rpt \
     -droute_end_iter 0 \
