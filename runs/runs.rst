@@ -196,3 +196,14 @@ was not reached.
      - 0
      - 4,015
      - Slice clock tree, routing and views
+   * - 17
+     - ``2652a08``
+     - top
+     - one pass of detailed routing, fill, GDS, views, whole sign-off run (router markers left)
+     - -135.7
+     - -7,855
+     - -132.1
+     - 0
+     - 75,039
+     - 7,861
+     - Top detailed route and first whole sign-off run
