@@ -13,7 +13,8 @@ Where the markers are
 
 To find the markers by kind without an hour's pass over the whole top, we
 routed a copy of the north-east quarter (slice 3, the channel west of it,
-the east strip and that end of the band, 9,184 nets, the others removed)
+the east strip and that end of the band: 9,184 nets, 9,054 in the last
+row after placement was run again, the others removed)
 for one pass each time, on the same global routes:
 
 =====================================================  ================
