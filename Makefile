@@ -171,7 +171,8 @@ $(SLICE)/6_final.gds: $(SLICE)/6_final_gds.stamp
 # The abstract and Liberty of the routed slice for the top, each corner in a
 # session of its own, from an SDC without a driver on the clock.
 ABSTRACT_INPUTS := $(SLICE)/6_final.odb $(SLICE)/6_final.spef flow/common/libraries.tcl flow/slice/settings.tcl \
-    constraints/tbu_slice_abstract.sdc constraints/tbu_slice_func.sdc flow/common/views.tcl flow/slice/abstract_lef.tcl
+    constraints/tbu_slice_abstract.sdc constraints/tbu_slice_func.sdc flow/common/views.tcl flow/slice/abstract_lef.tcl \
+    flow/common/abstract_width.tcl
 $(SLICE)/abstract.stamp: $(SLICE)/6_final.odb FORCE
 	$(call stamp,$(ABSTRACT_INPUTS))
 $(SLICE)/abstract/tbu_slice_%.lib: $(SLICE)/abstract.stamp

@@ -1,6 +1,10 @@
 # Every layer that the top uses is obstructed whole, except the north-east
 # keep-out on every layer up to M7 and the reserved M7 tracks, which are
-# opened with their spacing for the SoC's own routing.
+# opened with their spacing for the SoC's own routing. Every M7 shape in
+# the top has the layer's minimum width (supply straps, signal wires, and
+# clock wires whose rule widens only their spacing), so the M7 strips carry
+# that width as their design rule width (flow/common/abstract_width.tcl);
+# the stage stops if a wider M7 shape or rule is found.
 write_abstract_lef -bloat_occupied_layers $views/tbu_top_whole.lef
 
 set block [ord::get_db_block]
@@ -8,6 +12,8 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set m7 [[ord::get_db_tech] findLayer M7]
 set spacing [$m7 getSpacing]
+source flow/common/abstract_width.tcl
+set design_rule_width [abstract_design_rule_width $block $m7]
 set keepout [expr {round($top_keepout_size * $dbu)}]
 set keepout_x [expr {[$die xMax] - $keepout}]
 set keepout_y [expr {[$die yMax] - $keepout}]
@@ -61,7 +67,8 @@ close $whole
 foreach layer {LVTN LVTP M1 M2 M3 M4 M5 M6 M7} {
     set rects [expr {$layer eq "M7" ? $m7_rects : $lower_rects}]
     set pattern "(\n    LAYER $layer ;\n)     RECT  \[^\n\]*\n"
-    if {[regsub $pattern $text "\\1[join $rects \n]\n" text] != 1 && $layer in {M1 M7}} {
+    set layer_line [expr {$layer eq "M7" ? "\n    LAYER M7 DESIGNRULEWIDTH $design_rule_width ;\n" : "\\1"}]
+    if {[regsub $pattern $text "$layer_line[join $rects \n]\n" text] != 1 && $layer in {M1 M7}} {
         error "abstract: no whole $layer obstruction found in the LEF"
     }
 }

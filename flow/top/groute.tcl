@@ -22,7 +22,7 @@ set obstructions 0
 set lines {}
 foreach line [split [read $lef_in] \n] {
     regexp {^\s*(OBS|END)\s*$} $line -> obstructions
-    regexp {^\s*LAYER (\S+) ;} $line -> layer
+    regexp {^\s*LAYER (\S+)( DESIGNRULEWIDTH \S+)? ;} $line -> layer
     if {$obstructions eq "OBS" && $layer eq $slice_reserved_layer && [regexp {^\s*(LAYER|RECT)} $line]} {
         continue
     }
@@ -69,9 +69,13 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 # placement estimate that the clock tree stage repaired against, while the
 # top's clock arrivals rise. A scan input port to a held register slice lost
 # 200 ps that way (run 17).
+# Hold buffers stay off paths within 60 ps of failing setup here: in run
+# 19 they lengthened the slice te_valid paths to the register slices' skid
+# enables, whose extracted delay then came out well over this estimate.
 set hold_margin 10
+set setup_margin 60
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 detailed_placement
 global_route -congestion_iterations 100 -congestion_report_file $reports/7_groute_congestion_repair.rpt -verbose

@@ -8,34 +8,17 @@ set reports $::env(LEVEL_DIR)/reports
 set_routing_layers -signal $top_min_layer-$top_max_layer -clock [join $top_clock_layers -]
 
 # SLICES AS THE DETAILED ROUTER SEES THEM
-# The abstract's M6 obstructions are strips four tracks high, which the
-# router takes as wide metal and keeps 72 nm from, so a wire on the reserved
-# track between two of them was always in violation. Every M6 shape inside
-# the slice is a minimum-width wire, so the router reads a copy of the
-# abstract whose M6 obstructions carry that width as their design rule
-# width. The true abstract is put back before the database is written.
+# The abstract's M6 obstructions are strips four tracks high. Taken as wide
+# metal, they would put every wire on a reserved track between two of them
+# in violation, so the slice abstract gives them the minimum width as their
+# design rule width (see the slice's abstract stage). The stage stops on an
+# abstract without it.
 set block [ord::get_db_block]
-set slice_master [[ord::get_db] findMaster $top_slice_master]
 set lef_in [open [lindex $::env(EXTRA_LEFS) 0]]
 set text [read $lef_in]
 close $lef_in
-set m6_width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M6] getWidth]]
-set obstructions [string first "\n  OBS" $text]
-set head [string range $text 0 $obstructions]
-set tail [string range $text [expr {$obstructions + 1}] end]
-if {$obstructions < 0 || [regsub -all {\n    LAYER M6 ;} $tail "\n    LAYER M6 DESIGNRULEWIDTH $m6_width ;" tail] != 1} {
-    error "route: no single M6 obstruction layer in the slice abstract"
-}
-set routing_lef $::env(LEVEL_DIR)/tbu_slice_detailed_route.lef
-set lef_out [open $routing_lef w]
-puts -nonewline $lef_out $head$tail
-close $lef_out
-read_lef -library $routing_lef
-set routing_master [[[ord::get_db] findLib tbu_slice_detailed_route] findMaster $top_slice_master]
-foreach inst [$block getInsts] {
-    if {[$inst getMaster] eq $slice_master} {
-        $inst swapMaster $routing_master
-    }
+if {![regexp {\n    LAYER M6 DESIGNRULEWIDTH [0-9.]+ ;} $text]} {
+    error "route: the slice abstract's M6 obstructions carry no design rule width"
 }
 
 # DETAILED ROUTE
@@ -50,12 +33,6 @@ detailed_route \
     -output_drc $reports/8_route_drc.rpt \
     -droute_end_iter 1 \
     -verbose 1
-foreach inst [$block getInsts] {
-    if {[$inst getMaster] eq $routing_master} {
-        $inst swapMaster $slice_master
-    }
-}
-odb::dbLib_destroy [[ord::get_db] findLib tbu_slice_detailed_route]
 
 # CHECKS
 # Markers the router leaves are counted and reported, and the layout goes
