@@ -6,7 +6,7 @@ functional SDC) missed by 415 ps after the first synthesis. The worst paths
 were in the tile tests: an array multiplier feeding a carry chain of 8 to 12
 ``MAJx2`` cells, which ABC kept as a ripple.
 
-We compared three synthesis scripts on the same RTL (commit ``6d8adee``)
+Three synthesis scripts were compared on the same RTL (commit ``6d8adee``)
 with OpenSTA on the netlist:
 
 ==============================  =========  ==========  ======

@@ -85,7 +85,7 @@ that ``proj_ready`` returns within 2,810 cycles of each workload batch's
 no write between, and the workload run fails on the sort bound (commit
 ``0de6ecd``). Neither adds a run.
 
-We applied each mutation to a scratch copy of the RTL. The extra SRAM 2 read
+Each mutation was applied to a scratch copy of the RTL. The extra SRAM 2 read
 stops the empty run with:
 
 .. code-block:: text
@@ -112,8 +112,8 @@ slice 0 meets 3,141 beats with both writes in one bank and holds on none of
 them, and the eight slices hold for 13 cycles in all. The all-bank copy was
 measured with a scratch probe and failed the 8,500-cycle bound as well.
 
-We argue that no test can catch the ``writes_idle`` mutant, and the
-argument is now proved (below). The sequencer reads
+No test can catch the ``writes_idle`` mutant, by the argument that
+follows, which is now proved (below). The sequencer reads
 ``writes_idle`` only in its START and FLUSH phases. FLUSH begins the cycle
 after ``lookup_done``, when the digit stage is empty, so the write stage
 still holds a beat only if the pass held in the cycle before. A hold always

@@ -20,7 +20,7 @@ partial channel blockage was dropped.
 The region is 11.5 um wide over 395 um and holds 392 flops plus whatever
 logic the placer pulls towards them, while the whole-core target density
 stays at 0.62. The change was withdrawn, and the top stays at the
-placement of the previous record. Next, we will place the register slices
+placement of the previous record. The next step is to place the register slices
 by script (fixed locations in that channel before global placement), or
 give the region its own density, and check that the ring node's region in
 the band, written the same way, holds its flops.

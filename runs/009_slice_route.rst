@@ -64,7 +64,7 @@ An ECO stage split the 40 loads onto a buffer of their own and repaired 11
 hold endpoints below 6 ps. The detailed router then revisited the whole
 block: 704 markers after the first pass and 610 after the second (481 M2
 and 127 M1 spacing), with a pin that had not been touched losing its
-access (DRT-1231). We stopped it after 45 minutes.
+access (DRT-1231). The run was stopped after 45 minutes.
 
 The cause was fixed instead: nets are split at 32 loads from placement on
 (263 nets, 399 buffers), and global-route repair keeps 14 ps of hold

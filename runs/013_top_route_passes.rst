@@ -45,7 +45,7 @@ the markers. That probe was stopped at 40% of its sweep, before the pass
 had reached most windows, and the conclusion was wrong. The route stage
 now makes two passes.
 
-We also gave the global router the true M6 capacity over the slices, one
+The global router was also given the true M6 capacity over the slices, one
 track in five. With the slice's M6 obstructions in its copy of the
 abstract, the router also takes M7 over the slices away (3,028,153 to
 639,394 resources). With top-level obstructions that leave exactly the
