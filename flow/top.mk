@@ -59,10 +59,11 @@ SLICE_CLOCK_LOG ?= $(SLICE)/logs/11_views_%CORNER%.log
 TOP_BACKEND := $(TOP_COMMON) flow/common/extract.tcl
 TOP_ABSTRACT := $(TOP)/abstract/tbu_top.lef $(foreach corner,ss ff tt,$(TOP)/abstract/tbu_top_$(corner).lib)
 
-.PHONY: cts-top groute-top route-top final-top gds-top abstract-top
+.PHONY: cts-top groute-top route-top eco-top final-top gds-top abstract-top
 cts-top: $(TOP)/6_cts.odb
 groute-top: $(TOP)/7_groute.odb
 route-top: $(TOP)/8_route.odb
+eco-top: $(TOP)/8_1_eco.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 abstract-top: $(TOP_ABSTRACT)
@@ -85,9 +86,17 @@ $(TOP)/8_route.odb: $(TOP)/8_route.stamp
 	$(TOP_ENV) $(TOP_VIEWS) SLICE_CLOCK_LOG=$(SLICE_CLOCK_LOG) $(OPENROAD) flow/top/route.tcl \
 	    $(call logged,$(TOP)/logs/8_route.log)
 
+# Repair on the extracted routes: setup, slew and hold, then the changed
+# nets are routed again.
+$(TOP)/8_1_eco.stamp: $(TOP)/8_route.odb FORCE
+	$(call stamp,$(TOP)/8_route.odb $(TOP)/8_route.spef $(TOP_BACKEND) flow/common/post_route.tcl flow/top/eco.tcl)
+$(TOP)/8_1_eco.odb: $(TOP)/8_1_eco.stamp
+	$(TOP_ENV) $(TOP_VIEWS) SLICE_CLOCK_LOG=$(SLICE_CLOCK_LOG) $(OPENROAD) flow/top/eco.tcl \
+	    $(call logged,$(TOP)/logs/8_1_eco.log)
+
 # Fill, then the database, DEF, netlist and SPEF of the final layout
-$(TOP)/6_final.stamp: $(TOP)/8_route.odb FORCE
-	$(call stamp,$(TOP)/8_route.odb $(TOP_BACKEND) flow/top/final.tcl)
+$(TOP)/6_final.stamp: $(TOP)/8_1_eco.odb FORCE
+	$(call stamp,$(TOP)/8_1_eco.odb $(TOP_BACKEND) flow/top/final.tcl)
 $(TOP)/6_final.odb: $(TOP)/6_final.stamp
 	$(TOP_ENV) $(TOP_VIEWS) SLICE_CLOCK_LOG=$(SLICE_CLOCK_LOG) $(OPENROAD) flow/top/final.tcl \
 	    $(call logged,$(TOP)/logs/9_final.log)
@@ -111,7 +120,8 @@ $(TOP)/6_final.gds: $(TOP)/6_final_gds.stamp
 # The top's abstract and Liberty, each corner in a session of its own, from
 # an SDC without drivers on the clocks.
 TOP_ABSTRACT_INPUTS := $(TOP)/6_final.odb $(TOP)/6_final.spef flow/common/libraries.tcl flow/top/settings.tcl \
-    constraints/tbu_top_abstract.sdc constraints/tbu_top_func.sdc flow/common/views.tcl flow/top/abstract_lef.tcl
+    constraints/tbu_top_abstract.sdc constraints/tbu_top_func.sdc flow/common/views.tcl flow/top/abstract_lef.tcl \
+    flow/common/abstract_width.tcl
 $(TOP)/abstract.stamp: $(TOP)/6_final.odb FORCE
 	$(call stamp,$(TOP_ABSTRACT_INPUTS))
 $(TOP)/abstract/tbu_top_%.lib: $(TOP)/abstract.stamp

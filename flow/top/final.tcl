@@ -1,4 +1,4 @@
-set stage_input 8_route.odb
+set stage_input 8_1_eco.odb
 set session_corners {ss ff}
 set clock_tree_built 1
 source flow/common/session.tcl
