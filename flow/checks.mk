@@ -6,7 +6,7 @@ CHECK_OPENROAD_PYTHON := openroad -python -no_init -threads 1
 
 # The latest stage of each level, for checks that take any placed database.
 latest = $(firstword $(wildcard $(foreach stage,$(2),$(1)/$(stage))))
-PLACED_STAGES := 6_final.odb 8_route.odb 7_groute.odb 6_cts.odb 5_dplace.odb 4_place.odb
+PLACED_STAGES := 6_final.odb 8_1_eco.odb 8_route.odb 7_groute.odb 6_cts.odb 5_dplace.odb 4_place.odb
 SLICE_PLACED = $(call latest,$(SLICE),$(PLACED_STAGES))
 TOP_PLACED = $(call latest,$(TOP),$(PLACED_STAGES))
 SLICE_GRID = $(call latest,$(SLICE),$(PLACED_STAGES) 3_pdn.odb)

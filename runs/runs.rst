@@ -229,3 +229,14 @@ was not reached.
      - 4,449
      - 7,943
      - Top route: second routing pass, hold on global routes and slice clock leaves
+   * - 20
+     - ``b9c7682``
+     - top
+     - floorplan to GDS again with the slice abstract's design rule width and the post-route repair stage, views, sign-off without DRC and the RTL checks (router markers left, one net broken by the repair stage)
+     - -124.3
+     - -5,086
+     - -19.0
+     - 0
+     - 4,254
+     - --
+     - Top route: abstracts with a design rule width, and a post-route repair stage

@@ -1,15 +1,17 @@
 # ECO ROUND
-# Edits on a routed database go between eco_begin and eco_end. Cells that
-# are already placed are locked, so that legalization moves only new ones,
-# and every net that reaches a new or resized cell loses its wire, so that
-# the detailed router routes it again.
-proc eco_begin {} {
-    global eco_masters
+# Edits on a routed database go between eco_begin and eco_end. By default
+# cells that are already placed are locked, so that legalization moves only
+# new ones. The resizer refuses to size a locked cell (ODB-0359), so a
+# round that repairs setup by sizing passes lock 0 and lets legalization
+# move cells too. Every net that reaches a new, resized or moved cell loses
+# its wire, so that the detailed router routes it again.
+proc eco_begin {{lock 1}} {
+    global eco_cells
     set block [ord::get_db_block]
-    set eco_masters [dict create]
+    set eco_cells [dict create]
     foreach inst [$block getInsts] {
-        dict set eco_masters [$inst getName] [[$inst getMaster] getName]
-        if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set eco_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        if {$lock && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
     }
@@ -17,15 +19,14 @@ proc eco_begin {} {
 }
 
 proc eco_end {} {
-    global eco_masters
+    global eco_cells
     set block [ord::get_db_block]
     detailed_placement
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $eco_masters $name]} {
-            lappend changed $inst
-        } elseif {[dict get $eco_masters $name] ne [[$inst getMaster] getName]} {
+        if {![dict exists $eco_cells $name]
+            || [dict get $eco_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
             lappend changed $inst
         }
         if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
@@ -47,7 +48,7 @@ proc eco_end {} {
         }
     }
     global_route -end_incremental
-    puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets to route again"
+    puts "eco: [llength $changed] new, resized or moved cells, [dict size $nets] nets to route again"
     return [llength $changed]
 }
 
@@ -59,9 +60,16 @@ proc split_slow_loads {buffer} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     tee -variable slews -quiet {report_check_types -max_slew -violators}
+    # Only cell inputs are loads. A driver whose own output is over the
+    # limit is listed too, and moving it behind the new buffer left the
+    # buffer's input undriven and two drivers on its output (run 20).
     set loads [dict create]
     foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $slews] {
-        dict lappend loads [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+        set load [get_pins -quiet $pin]
+        if {$load eq "" || [get_property $load direction] ne "input"} {
+            continue
+        }
+        dict lappend loads [get_full_name [get_nets -of_objects $load]] $pin
     }
     set split [dict create]
     dict for {net pins} $loads {
@@ -92,4 +100,36 @@ proc count_markers {report} {
     set markers [regexp -all -line {^\s*violation type:} [read $drc]]
     close $drc
     return $markers
+}
+
+# DRIVERS
+# After the edits every signal net with a load has exactly one driver, a
+# cell output or an input port. The stage stops otherwise.
+proc check_drivers {} {
+    set bad {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set drivers 0
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                incr drivers
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                incr drivers
+            }
+        }
+        if {$drivers > 1 || ($drivers == 0 && $loads > 0)} {
+            lappend bad "[$net getName] ($drivers drivers)"
+        }
+    }
+    if {[llength $bad]} {
+        error "eco: [llength $bad] nets without a single driver: [lrange $bad 0 9]"
+    }
 }

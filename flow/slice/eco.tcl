@@ -9,8 +9,10 @@ set_routing_layers -signal $slice_min_layer-$slice_max_layer -clock [join $slice
 source flow/common/extract.tcl
 
 # EXTRACTED PARASITICS
-foreach corner $session_corners {
-    read_spef -corner $corner $::env(LEVEL_DIR)/8_route.spef
+# The loop keeps off the session's corner variable, which names the
+# corner in the stage report's header.
+foreach spef_corner $session_corners {
+    read_spef -corner $spef_corner $::env(LEVEL_DIR)/8_route.spef
 }
 
 # MISSES
@@ -34,6 +36,7 @@ if {!$over && $hold >= 0} {
     repair_timing -hold
     set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
     eco_end
+    check_drivers
     global_connect
     check_placement -verbose
 

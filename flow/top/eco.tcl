@@ -14,8 +14,10 @@ set_routing_layers -signal $top_min_layer-$top_max_layer -clock [join $top_clock
 # the slice te_valid paths, slew on long nets across the slices and hold
 # at the scan inputs are judged on these wires only: the placement and
 # global-route estimates missed them by 50 to 600 ps (run 19).
-foreach corner $session_corners {
-    read_spef -corner $corner $::env(LEVEL_DIR)/8_route.spef
+# The loop keeps off the session's corner variable, which names the
+# corner in the stage report's header.
+foreach spef_corner $session_corners {
+    read_spef -corner $spef_corner $::env(LEVEL_DIR)/8_route.spef
 }
 proc eco_figures {when} {
     tee -variable slews -quiet {report_check_types -max_slew -max_capacitance -violators}
@@ -26,55 +28,12 @@ proc eco_figures {when} {
 }
 eco_figures before
 
-# ECO ROUND
-# Setup repair resizes cells in place, which a locked cell refuses
-# (ODB-0359), so unlike the slice's ECO round the top's cells stay free.
-# Every net that reaches a new, resized or moved cell loses its wire, so
-# that the detailed router routes it again.
-proc top_eco_begin {} {
-    global top_eco_cells
-    set top_eco_cells [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set top_eco_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    global_route -start_incremental
-}
-
-proc top_eco_end {} {
-    global top_eco_cells
-    set block [ord::get_db_block]
-    detailed_placement
-    set changed 0
-    set nets [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $top_eco_cells $name]
-            && [dict get $top_eco_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-            continue
-        }
-        incr changed
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    dict for {name net} $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    puts "eco: $changed new, resized or moved cells, [dict size $nets] nets to route again"
-}
-
 # EDITS
 # Setup first, since upsizing the drivers of long nets also mends most of
 # their slew; the loads still over the limit then get a buffer among them,
 # and hold is repaired last with the kit's delay cells freed, as at the
-# clock tree stage.
-top_eco_begin
+# clock tree stage. Cells stay free, since setup repair sizes them.
+eco_begin 0
 # Only sizing and pin swaps: on the routed top, buffer removal crashed the
 # resizer (signal 11 in stitchTrees) and new buffers stopped it with
 # RSZ-0074 (no global route for the net), both on run 19.
@@ -83,7 +42,8 @@ split_slow_loads BUFx8_ASAP7_75t_L
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-top_eco_end
+eco_end
+check_drivers
 global_connect
 check_placement -verbose
 

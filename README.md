@@ -16,7 +16,7 @@ an 8-bit daisy-chained ring on its own clock. The block is built in ASAP7 at
 The picture is the routed slice (run 14 of the runs table; run 15 was
 routed again from the power grid with spaced supply cuts): the eight SRAMs
 in two columns with their pins facing the logic between them, clock trunks
-drawn over the cells. The routed top of run 19, which still has router
+drawn over the cells. The routed top of run 20, which still has router
 markers, is in `runs/tbu_top_routed.png`, the top after global route in
 `runs/tbu_top_global_route.png` and the placed top in
 `runs/tbu_top_placed.png`.
@@ -26,14 +26,15 @@ markers, is in `runs/tbu_top_routed.png`, the top after global route in
 Figures come from the runs named in `runs/runs.rst` (run number and
 commit) and from the sign-off command's reports of the whole runs of the
 slice (run 16) and the top (run 18, on the run 17 layout), and of the
-top's run 19, which left DRC, the bench and the RTL checks out.
+top's runs 19 and 20, which left DRC and the RTL checks out (run 19 the
+bench too).
 Timing is at SS (0.63 V, 100 C) with 5% OCV and the 27 ps setup
 uncertainty, hold at FF. Figures of the top rest on the slice's abstract
 and on the SRAM's typical-only view, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.1 GHz | slice: setup +16.1 ps, hold +2.1 ps at FF (sign-off); top, routed with markers: setup -190.2 ps, tile-engine outputs -149.0 ps, hold -39.3 ps at SS and -39.1 ps at FF (sign-off, miss) | 16, 19 |
+| core clock at SS | 1.1 GHz | slice: setup +16.1 ps, hold +2.1 ps at FF (sign-off); top, routed with markers and repaired after routing: setup -124.3 ps, tile-engine outputs -165.6 ps, hold -6.2 ps at SS and -19.0 ps at FF (sign-off, miss; run 19 before the repair stage: -190.2, -149.0, -39.3 and -39.1 ps) | 16, 20 |
 | batch of 8,192 evenly spread pairs | at most 8,500 cycles | 7,901 (sign-off's `bench_batch_cycles`) | 14 |
 | latency, accepted Gaussian to first pair in a slice SRAM | at most 16 cycles | 15 for every Gaussian of the latency test, including means off each edge and corner | latency test, `ae0962b` |
 | slice size | about 25,000 cells | 23,488 at synthesis, 26,901 placed and routed | 14 |
@@ -42,10 +43,10 @@ and on the SRAM's typical-only view, so they are estimates.
 | top outline and channels | near square, channels at most 12 um | 421.63 x 438.75 um (1.041:1), channels 11.52 to 12.00 um | 12 |
 | scan chains | at most 1,000 flops | slice 6 of 733 to 734; top 8 of 944 to 945 on `clk` and 1 of 114 on `ring_clk` | 14, 12 |
 | SLVT share | at most 35% | 0% (LVT only) | own check on the RTL at freeze |
-| static IR drop | 3% in all, 1.5% a level | slice 0.50% on VDD and 0.47% on VSS, top 0.94% and 0.86% (sign-off, runs 17 and 19 alike); both levels 1.44% and 1.33% (own sum) | 16, 17, 19 |
+| static IR drop | 3% in all, 1.5% a level | slice 0.50% on VDD and 0.47% on VSS, top 0.94% and 0.86% (sign-off, runs 17 and 19 alike; not measured on run 20, whose final netlist fails the workload); both levels 1.44% and 1.33% (own sum) | 16, 17, 19 |
 | core skew across the hierarchy | at most 100 ps | flat timing of the routed top with both slices: 149.0 ps at SS, 129.4 ps at FF (miss, from the top's earliest registers to the slices' SRAMs); slice's own skew 54 ps | 19, 14 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, with listed exclusions | `3b28c1f` |
-| hold at FF, DRC, LVS, routing | clean | slice: hold +2.1 ps, routing, LVS and DRC clean, SIGNOFF PASS (run 16; run 14 had 1,554 V5 spacing markers in the supply cuts, since fixed); top: two passes of detailed routing left 4,449 markers, sign-off's routing check finds 22,507 violations and LVS 177 shorts (run 19; one pass left 75,039, 97,018 and 1,081 in run 17), DRC failed 21 of 24 judged items on the run 17 GDS and was not run on run 19's (miss) | 16, 18, 19 |
+| hold at FF, DRC, LVS, routing | clean | slice: hold +2.1 ps, routing, LVS and DRC clean, SIGNOFF PASS (run 16; run 14 had 1,554 V5 spacing markers in the supply cuts, since fixed); top: the route stage's two passes and the repair stage's three left 4,254 markers and LVS finds 187 shorts (run 20; run 19: 4,449 markers, 22,507 routing violations at sign-off, 177 shorts; one pass in run 17: 75,039, 97,018 and 1,081), DRC failed 21 of 24 judged items on the run 17 GDS and was not run on later GDS (miss) | 16, 18, 19, 20 |
 
 ## Status
 
@@ -54,12 +55,19 @@ Signed off: the slice (`tbu_slice`), SIGNOFF PASS in run 16 (commit
 sign-off runs (run 17, commit `2652a08`, and run 18 with `--record`)
 gave SIGNOFF FAIL: routing, DRC, LVS, slack, clocks and electrical fail on
 a layout that still has router markers. Run 19 (commit `23fba07`) routes
-the top in two passes and leaves 4,449 markers instead of 75,039. Its
-sign-off run left out DRC, the bench, coverage, mutants, gate-level
-simulation and the RTL comparison, which run 18 judged on the same RTL.
-Every layout check that it ran passes but routing, LVS, slack, clocks and
-electrical; its goals check could not read the bench's figure, which the
-subset left out.
+the top in two passes and leaves 4,449 markers instead of 75,039. Run 20
+(commit `b9c7682`, runs/014_top_eco.rst) builds the top again with the
+slice abstract's M6 strips at a minimum design rule width and a new
+post-route repair stage (setup by sizing, slew buffers, hold), which took
+setup from -202.9 to -150.9 ps, hold from -38.6 to -10.6 ps and the pins
+over the slew limit from 135 to 90 on the stage's own extracted figures
+(sign-off then reads setup -124.3 ps at SS and hold -19.0 ps at FF). That stage also broke one
+connection (a driver taken for a load by its slew split): sign-off's
+structure and equivalence checks fail on it and the workload fails on
+the final netlist, so power and IR were not measured. The split is fixed
+and the stage now stops on any net without exactly one driver, but the
+top was not routed again. Run 20's sign-off left out DRC, coverage,
+mutants, gate-level simulation and the RTL comparison.
 
 RTL freeze is declared at commit `d31ac82` (see the specification's "RTL
 freeze" section). A later RTL change needs a reason from a report, a review
@@ -93,7 +101,11 @@ Closed:
   reserved M7 tracks and the keep-out, Liberty per corner) and whole
   `signoff run`s (runs 17 and 18), then routed again in two passes with
   hold repaired at global route and a leaf buffer over each slice clock pin
-  (run 19, runs/013_top_route_passes.rst). Its scan chains shift on the
+  (run 19, runs/013_top_route_passes.rst), and with a post-route repair
+  stage (run 20, runs/014_top_eco.rst). Both abstracts give their
+  obstruction strips between open tracks the minimum width as design rule
+  width, which every shape of that layer inside them has (their stages
+  stop otherwise). Its scan chains shift on the
   routed database, no signal wire lies on a reserved M7 track, and its
   clock-domain crossings are listed and pass (the slices' scan inputs and
   the ring chain's scan output are taken by sign-off on their stated
@@ -103,25 +115,28 @@ Open (each listed in `signoff/pending` with its figure):
 
 * the slice's hold at FF (+2.1 ps) is below the 4 to 6 ps that flat
   timing can lose inside a block;
-* the top's routing: two passes of detailed routing leave 4,449 markers
-  (run 19), 3,957 of them outside the slices and mostly on M2 to M4, and
-  sign-off's LVS finds 177 shorts (VDD to VSS among them). Sign-off's
-  routing check finds 22,507 violations, 18,477 of them M6 spacing to the
-  slices' obstructions: the route stage gives the router a copy of the
-  slice abstract with its M6 obstructions at minimum width, and the
-  abstract itself must carry that. More passes and a post-route repair
-  stage are the next steps. DRC was not run on the run 19 GDS;
-* the top's timing on run 19: setup -190.2 ps at SS, where slice
-  `te_valid` crosses a slice on a reserved M6 track to the register
-  slices' skid enables, tile-engine outputs -149.0 ps, hold -39.3 ps (scan
-  inputs), and 147 pins over the slew limit on nets that cross the slices,
-  where no buffer can stand;
+* the top's layout of run 20 has one connection broken by the post-route
+  stage (fixed in the stage, not yet run again), which fails sign-off's
+  structure and equivalence checks and the workload for power and IR;
+* the top's routing: 4,254 markers after the route stage's two passes
+  and the repair stage's three (run 20; 4,449 in run 19), mostly M2 to M4
+  outside the slices, and sign-off's LVS finds 187 shorts (VDD to VSS
+  among them). On run 19 sign-off's routing check found 22,507
+  violations, 18,477 of them M6 spacing to the slices' M6 strips, which
+  the slice abstract now gives a minimum design rule width. DRC was not
+  run on the run 19 and run 20 GDS;
+* the top's timing on run 20: setup -124.3 ps at SS (te_ready into the
+  held te_data registers, te_valid to the skid registers), tile-engine
+  outputs -165.6 ps (slice te_data wired straight across the die to the
+  ports), hold -19.0 ps at FF (te_ready into the slices), and 90 pins
+  over the slew limit on nets that cross the slices, where no buffer can
+  stand;
 * the top's own clock tree spreads (port registers up to 89 ps from the
   mean against 45 ps), and flat timing across both levels reads 149 ps of
   skew at SS against 100 ps;
 * the slice's routed utilization (55.5%) is over the 52% +- 3% target;
-* DFM compliance of the top fails on 731 um of clock trunk wire off
-  M6-M7;
+* DFM compliance of the top fails on 772 um of clock trunk wire off
+  M6-M7 (run 20);
 * `make signoff` and `make handoff` are written (`flow/signoff.mk`) but have
   not been run end to end from a clean checkout.
 
