@@ -146,6 +146,16 @@ The slices' clock pins arrived with the top's registers within 1.4 ps
 apart after detailed routing: slices 0 to 3 (the south row) get their
 clock about 40 ps later than slices 4 to 7 once the trunk is routed.
 
+Sign-off's clock checks read as before: port registers up to 88.4 ps from
+the mean at SS (241 of 752 over 45.5 ps), and 39 register clock pins over
+the 60 ps slew limit at TT (worst 214.6 ps). Its constraint check finds
+the two slice inputs behind the broken net unconstrained.
+
+Flat timing of run 20 with both signed-off slices (own check): setup
+-159.4 ps at SS and -7.0 ps at FF, hold +19.8 ps at SS and -14.3 ps at
+FF, clock skew 142.0 ps at SS and 124.2 ps at FF over 42,834 clock pins
+(run 19: 149.0 and 129.4 ps), against 100 ps.
+
 Own checks on run 20: scan shift passes (68 items), and DFM compliance
 fails on 772.12 um of clk trunk wire off M6-M7 (74.4% of 14,883 um on
 them) and 4.09 um of ring_clk trunk wire, with no signal shape on a

@@ -44,7 +44,7 @@ and on the SRAM's typical-only view, so they are estimates.
 | scan chains | at most 1,000 flops | slice 6 of 733 to 734; top 8 of 944 to 945 on `clk` and 1 of 114 on `ring_clk` | 14, 12 |
 | SLVT share | at most 35% | 0% (LVT only) | own check on the RTL at freeze |
 | static IR drop | 3% in all, 1.5% a level | slice 0.50% on VDD and 0.47% on VSS, top 0.94% and 0.86% (sign-off, runs 17 and 19 alike; not measured on run 20, whose final netlist fails the workload); both levels 1.44% and 1.33% (own sum) | 16, 17, 19 |
-| core skew across the hierarchy | at most 100 ps | flat timing of the routed top with both slices: 149.0 ps at SS, 129.4 ps at FF (miss, from the top's earliest registers to the slices' SRAMs); slice's own skew 54 ps | 19, 14 |
+| core skew across the hierarchy | at most 100 ps | flat timing of the routed top with both slices: 142.0 ps at SS, 124.2 ps at FF (miss, from the top's earliest registers to the slices' SRAMs; run 19: 149.0 and 129.4 ps); slice's own skew 54 ps | 20, 14 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, with listed exclusions | `3b28c1f` |
 | hold at FF, DRC, LVS, routing | clean | slice: hold +2.1 ps, routing, LVS and DRC clean, SIGNOFF PASS (run 16; run 14 had 1,554 V5 spacing markers in the supply cuts, since fixed); top: the route stage's two passes and the repair stage's three left 4,254 markers and LVS finds 187 shorts (run 20; run 19: 4,449 markers, 22,507 routing violations at sign-off, 177 shorts; one pass in run 17: 75,039, 97,018 and 1,081), DRC failed 21 of 24 judged items on the run 17 GDS and was not run on later GDS (miss) | 16, 18, 19, 20 |
 
@@ -131,8 +131,8 @@ Open (each listed in `signoff/pending` with its figure):
   ports), hold -19.0 ps at FF (te_ready into the slices), and 90 pins
   over the slew limit on nets that cross the slices, where no buffer can
   stand;
-* the top's own clock tree spreads (port registers up to 89 ps from the
-  mean against 45 ps), and flat timing across both levels reads 149 ps of
+* the top's own clock tree spreads (port registers up to 88 ps from the
+  mean against 45 ps, run 20), and flat timing across both levels reads 142 ps of
   skew at SS against 100 ps;
 * the slice's routed utilization (55.5%) is over the 52% +- 3% target;
 * DFM compliance of the top fails on 772 um of clock trunk wire off
