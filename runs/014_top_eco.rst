@@ -118,6 +118,7 @@ figure                              run 19          run 20
 ==================================  ==============  ==============
 markers after the route stage       4,449           4,344
 markers after the post-route stage  --              4,254
+sign-off routing violations         22,507          3,965
 LVS shorts                          177             187
 setup at SS, worst                  -190.2 ps       -124.3 ps
 setup endpoints failing at SS       342             110
@@ -128,6 +129,15 @@ pins over the slew limit at SS      147             90
 clk trunk wire off M6-M7            730.63 um       772.12 um
 hierarchy skew after routing, SS    --              +54.3 ps
 ==================================  ==============  ==============
+
+Sign-off's routing check now reads the abstract that the router read:
+its count fell from 22,507 to 3,965 (M2 end-of-line keep-out 1,002, M3
+spacing 916, M4 end-of-line 307, M6 shorts 294), close to the router's own
+4,254, and its trace finds 423 shorts and no open. Sign-off's figures for
+run 20 (``--only``): 14 checks pass; equivalence, structure, power, IR
+and constraints fail on the broken connection; routing, LVS, slack,
+clocks and electrical fail as listed in the pending file; the bench and
+the goals check pass (7,901 cycles); cell area 7,512.3 um2 without taps.
 
 At the post-route stage the repairs took setup from -202.9 to -92.1 ps on
 the routed wires' estimate (367 to 9 failing endpoints, 251 cells upsized,

@@ -238,5 +238,5 @@ was not reached.
      - -19.0
      - 0
      - 4,254
-     - --
+     - 7,985
      - Top route: abstracts with a design rule width, and a post-route repair stage

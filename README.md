@@ -46,7 +46,7 @@ and on the SRAM's typical-only view, so they are estimates.
 | static IR drop | 3% in all, 1.5% a level | slice 0.50% on VDD and 0.47% on VSS, top 0.94% and 0.86% (sign-off, runs 17 and 19 alike; not measured on run 20, whose final netlist fails the workload); both levels 1.44% and 1.33% (own sum) | 16, 17, 19 |
 | core skew across the hierarchy | at most 100 ps | flat timing of the routed top with both slices: 142.0 ps at SS, 124.2 ps at FF (miss, from the top's earliest registers to the slices' SRAMs; run 19: 149.0 and 129.4 ps); slice's own skew 54 ps | 20, 14 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, with listed exclusions | `3b28c1f` |
-| hold at FF, DRC, LVS, routing | clean | slice: hold +2.1 ps, routing, LVS and DRC clean, SIGNOFF PASS (run 16; run 14 had 1,554 V5 spacing markers in the supply cuts, since fixed); top: the route stage's two passes and the repair stage's three left 4,254 markers and LVS finds 187 shorts (run 20; run 19: 4,449 markers, 22,507 routing violations at sign-off, 177 shorts; one pass in run 17: 75,039, 97,018 and 1,081), DRC failed 21 of 24 judged items on the run 17 GDS and was not run on later GDS (miss) | 16, 18, 19, 20 |
+| hold at FF, DRC, LVS, routing | clean | slice: hold +2.1 ps, routing, LVS and DRC clean, SIGNOFF PASS (run 16; run 14 had 1,554 V5 spacing markers in the supply cuts, since fixed); top: the route stage's two passes and the repair stage's three left 4,254 markers, sign-off's routing check finds 3,965 violations and LVS 187 shorts (run 20; run 19: 4,449 markers, 22,507 routing violations, 177 shorts; one pass in run 17: 75,039, 97,018 and 1,081), DRC failed 21 of 24 judged items on the run 17 GDS and was not run on later GDS (miss) | 16, 18, 19, 20 |
 
 ## Status
 
@@ -120,11 +120,11 @@ Open (each listed in `signoff/pending` with its figure):
   structure and equivalence checks and the workload for power and IR;
 * the top's routing: 4,254 markers after the route stage's two passes
   and the repair stage's three (run 20; 4,449 in run 19), mostly M2 to M4
-  outside the slices, and sign-off's LVS finds 187 shorts (VDD to VSS
-  among them). On run 19 sign-off's routing check found 22,507
-  violations, 18,477 of them M6 spacing to the slices' M6 strips, which
-  the slice abstract now gives a minimum design rule width. DRC was not
-  run on the run 19 and run 20 GDS;
+  outside the slices; sign-off's routing check finds 3,965 violations
+  (22,507 on run 19, most of them M6 spacing to the slices' M6 strips,
+  which the slice abstract now gives a minimum design rule width) and its
+  LVS 187 shorts (VDD to VSS among them). DRC was not run on the run 19
+  and run 20 GDS;
 * the top's timing on run 20: setup -124.3 ps at SS (te_ready into the
   held te_data registers, te_valid to the skid registers), tile-engine
   outputs -165.6 ps (slice te_data wired straight across the die to the
