@@ -91,3 +91,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_batch_cycles"
 max = 8500
+
+[[goal]]
+figure = "die_area_um2"
+max = 185000
