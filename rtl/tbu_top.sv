@@ -331,8 +331,8 @@ module tbu_top (
     // SORT SLICES
     logic [7:0]  slice_te_valid;
     logic [7:0]  port_te_valid;
-    logic [3:0]  west_te_ready;       // slices 0, 1, 4 and 5, through register slices
-    logic [47:0] west_te_data [4];
+    logic [7:0]  slice_te_ready;      // each slice through its edge register slice
+    logic [47:0] slice_te_data [8];
     logic [7:0] stat_drop;
     logic [7:0] stat_busy;
 
@@ -344,8 +344,8 @@ module tbu_top (
         .key_end   (key_end[0]),
         .key_ready (key_ready[0]),
         .te_valid  (slice_te_valid[0]),
-        .te_ready  (west_te_ready[0]),
-        .te_data   (west_te_data[0]),
+        .te_ready  (slice_te_ready[0]),
+        .te_data   (slice_te_data[0]),
         .stat_drop (stat_drop[0]),
         .stat_busy (stat_busy[0]),
         .scan_en   (scan_en),
@@ -361,8 +361,8 @@ module tbu_top (
         .key_end   (key_end[1]),
         .key_ready (key_ready[1]),
         .te_valid  (slice_te_valid[1]),
-        .te_ready  (west_te_ready[1]),
-        .te_data   (west_te_data[1]),
+        .te_ready  (slice_te_ready[1]),
+        .te_data   (slice_te_data[1]),
         .stat_drop (stat_drop[1]),
         .stat_busy (stat_busy[1]),
         .scan_en   (scan_en),
@@ -378,8 +378,8 @@ module tbu_top (
         .key_end   (key_end[2]),
         .key_ready (key_ready[2]),
         .te_valid  (slice_te_valid[2]),
-        .te_ready  (te_ready[2]),
-        .te_data   (te_data[143:96]),
+        .te_ready  (slice_te_ready[2]),
+        .te_data   (slice_te_data[2]),
         .stat_drop (stat_drop[2]),
         .stat_busy (stat_busy[2]),
         .scan_en   (scan_en),
@@ -395,8 +395,8 @@ module tbu_top (
         .key_end   (key_end[3]),
         .key_ready (key_ready[3]),
         .te_valid  (slice_te_valid[3]),
-        .te_ready  (te_ready[3]),
-        .te_data   (te_data[191:144]),
+        .te_ready  (slice_te_ready[3]),
+        .te_data   (slice_te_data[3]),
         .stat_drop (stat_drop[3]),
         .stat_busy (stat_busy[3]),
         .scan_en   (scan_en),
@@ -412,8 +412,8 @@ module tbu_top (
         .key_end   (key_end[4]),
         .key_ready (key_ready[4]),
         .te_valid  (slice_te_valid[4]),
-        .te_ready  (west_te_ready[2]),
-        .te_data   (west_te_data[2]),
+        .te_ready  (slice_te_ready[4]),
+        .te_data   (slice_te_data[4]),
         .stat_drop (stat_drop[4]),
         .stat_busy (stat_busy[4]),
         .scan_en   (scan_en),
@@ -429,8 +429,8 @@ module tbu_top (
         .key_end   (key_end[5]),
         .key_ready (key_ready[5]),
         .te_valid  (slice_te_valid[5]),
-        .te_ready  (west_te_ready[3]),
-        .te_data   (west_te_data[3]),
+        .te_ready  (slice_te_ready[5]),
+        .te_data   (slice_te_data[5]),
         .stat_drop (stat_drop[5]),
         .stat_busy (stat_busy[5]),
         .scan_en   (scan_en),
@@ -446,8 +446,8 @@ module tbu_top (
         .key_end   (key_end[6]),
         .key_ready (key_ready[6]),
         .te_valid  (slice_te_valid[6]),
-        .te_ready  (te_ready[6]),
-        .te_data   (te_data[335:288]),
+        .te_ready  (slice_te_ready[6]),
+        .te_data   (slice_te_data[6]),
         .stat_drop (stat_drop[6]),
         .stat_busy (stat_busy[6]),
         .scan_en   (scan_en),
@@ -463,8 +463,8 @@ module tbu_top (
         .key_end   (key_end[7]),
         .key_ready (key_ready[7]),
         .te_valid  (slice_te_valid[7]),
-        .te_ready  (te_ready[7]),
-        .te_data   (te_data[383:336]),
+        .te_ready  (slice_te_ready[7]),
+        .te_data   (slice_te_data[7]),
         .stat_drop (stat_drop[7]),
         .stat_busy (stat_busy[7]),
         .scan_en   (scan_en),
@@ -473,15 +473,16 @@ module tbu_top (
     );
 
     // TILE-ENGINE PORTS
-    // The west columns' words cross two or three slices to the east pins,
-    // which the port budget leaves no room for, so a register slice beside
-    // the pins breaks each of those paths in both directions.
+    // Every slice's port has a register slice beside the east pins: the
+    // outputs leave from its flops, te_ready ends at its flops, and the
+    // ready back to the slice is a register, so no tile-engine path crosses
+    // the die in one cycle.
     tbu_te_skid u_te_skid_0 (
         .clk       (clk),
         .rst_n     (core_rst_n),
         .in_valid  (slice_te_valid[0]),
-        .in_ready  (west_te_ready[0]),
-        .in_data   (west_te_data[0]),
+        .in_ready  (slice_te_ready[0]),
+        .in_data   (slice_te_data[0]),
         .out_valid (port_te_valid[0]),
         .out_ready (te_ready[0]),
         .out_data  (te_data[47:0])
@@ -491,19 +492,41 @@ module tbu_top (
         .clk       (clk),
         .rst_n     (core_rst_n),
         .in_valid  (slice_te_valid[1]),
-        .in_ready  (west_te_ready[1]),
-        .in_data   (west_te_data[1]),
+        .in_ready  (slice_te_ready[1]),
+        .in_data   (slice_te_data[1]),
         .out_valid (port_te_valid[1]),
         .out_ready (te_ready[1]),
         .out_data  (te_data[95:48])
+    );
+
+    tbu_te_skid u_te_skid_2 (
+        .clk       (clk),
+        .rst_n     (core_rst_n),
+        .in_valid  (slice_te_valid[2]),
+        .in_ready  (slice_te_ready[2]),
+        .in_data   (slice_te_data[2]),
+        .out_valid (port_te_valid[2]),
+        .out_ready (te_ready[2]),
+        .out_data  (te_data[143:96])
+    );
+
+    tbu_te_skid u_te_skid_3 (
+        .clk       (clk),
+        .rst_n     (core_rst_n),
+        .in_valid  (slice_te_valid[3]),
+        .in_ready  (slice_te_ready[3]),
+        .in_data   (slice_te_data[3]),
+        .out_valid (port_te_valid[3]),
+        .out_ready (te_ready[3]),
+        .out_data  (te_data[191:144])
     );
 
     tbu_te_skid u_te_skid_4 (
         .clk       (clk),
         .rst_n     (core_rst_n),
         .in_valid  (slice_te_valid[4]),
-        .in_ready  (west_te_ready[2]),
-        .in_data   (west_te_data[2]),
+        .in_ready  (slice_te_ready[4]),
+        .in_data   (slice_te_data[4]),
         .out_valid (port_te_valid[4]),
         .out_ready (te_ready[4]),
         .out_data  (te_data[239:192])
@@ -513,17 +536,34 @@ module tbu_top (
         .clk       (clk),
         .rst_n     (core_rst_n),
         .in_valid  (slice_te_valid[5]),
-        .in_ready  (west_te_ready[3]),
-        .in_data   (west_te_data[3]),
+        .in_ready  (slice_te_ready[5]),
+        .in_data   (slice_te_data[5]),
         .out_valid (port_te_valid[5]),
         .out_ready (te_ready[5]),
         .out_data  (te_data[287:240])
     );
 
-    assign port_te_valid[2] = slice_te_valid[2];
-    assign port_te_valid[3] = slice_te_valid[3];
-    assign port_te_valid[6] = slice_te_valid[6];
-    assign port_te_valid[7] = slice_te_valid[7];
+    tbu_te_skid u_te_skid_6 (
+        .clk       (clk),
+        .rst_n     (core_rst_n),
+        .in_valid  (slice_te_valid[6]),
+        .in_ready  (slice_te_ready[6]),
+        .in_data   (slice_te_data[6]),
+        .out_valid (port_te_valid[6]),
+        .out_ready (te_ready[6]),
+        .out_data  (te_data[335:288])
+    );
+
+    tbu_te_skid u_te_skid_7 (
+        .clk       (clk),
+        .rst_n     (core_rst_n),
+        .in_valid  (slice_te_valid[7]),
+        .in_ready  (slice_te_ready[7]),
+        .in_data   (slice_te_data[7]),
+        .out_valid (port_te_valid[7]),
+        .out_ready (te_ready[7]),
+        .out_data  (te_data[383:336])
+    );
 
     // No tile-engine word shows from the moment rst_n falls.
     assign te_valid = port_te_valid & {8{te_rst_sync_n}};
