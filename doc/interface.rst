@@ -66,15 +66,25 @@ Tile-engine ports
 
 * Slice ``s`` drives ``te_valid[s]`` and ``te_data[48s+47:48s]`` and reads
   ``te_ready[s]``. The word layout is in the specification.
+* Every port passes through a register slice with one skid entry in the
+  top (``u_te_skid_0`` to ``u_te_skid_7``). ``te_valid`` and ``te_data``
+  leave from its flops, ``te_ready`` ends at its flops, and the ready that
+  the slice sees is a register.
+* A word reaches the port in the cycle after it leaves its slice, on all
+  eight ports. For slices 2, 3, 6 and 7 this is one cycle more than before
+  the change listed in the specification, section RTL freeze.
 * ``te_valid[s]`` stays high with its word unchanged until the word is
-  taken.
-* The ports of slices 0, 1, 4 and 5 (the two west columns) pass through a
-  register slice beside the east pins, so their words leave one cycle later
-  than those of the east columns. Each port is still one word a cycle. The eight ports are independent, so one engine's back-pressure
-  stalls only its own slice, until that slice's next batch needs the set
-  still being drained, and then the whole block through ``proj_ready``.
+  taken. With ``te_ready`` high, a port carries one word a cycle.
+* When ``te_ready`` is low with a word at the port, the register slice takes
+  at most one more word from the slice into its skid entry, and the slice
+  sees its ready low from the next cycle. Once ``te_ready`` rises, the two
+  held words and the slice's next words leave on consecutive cycles.
+* The eight ports are independent, so one engine's back-pressure stalls only
+  its own slice, until that slice's next batch needs the set still being
+  drained, and then the whole block through ``proj_ready``.
 * Every ``te_valid`` is forced low from the moment ``rst_n`` falls. Words not
-  yet taken when the core reset falls are lost.
+  yet taken when the core reset falls, in the slices or in the register
+  slices, are lost.
 
 Ring ports
 ~~~~~~~~~~
@@ -108,7 +118,8 @@ port             dir  width  edge   use
 Every key and tile-engine output leaves the slice from a register, and every
 key input is registered before any logic. ``te_ready`` is the exception: it
 steers the output register and its skid buffer in the cycle it arrives,
-through about four gate levels, as a valid/ready sender must.
+through about four gate levels, as a valid/ready sender must. In the top,
+every slice's ``te_ready`` comes from the skid flop of its register slice.
 
 * A beat is a cycle with ``key_valid != 0`` or ``key_end`` high. ``key_end``
   comes in a beat of its own, with ``key_valid == 0``, after the batch's
@@ -130,13 +141,17 @@ Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
 Each slice port is registered on both sides of the boundary. The longest
-wire is from the column launch register in the top's north band to a
-bottom-row slice's north edge (about 240 um with repeaters in the channels)
-and from a west-column slice's east edge to the top's east pins (about
-340 um). The slice takes 60% of a period for the path inside its edge on the
-key inputs and 50% on the tile-engine outputs, so its SDC uses 360 ps of
-input delay on ``key_*`` and 450 ps of output delay on ``te_*``, the same
-figures as the top's own ports.
+key wire runs from the column launch register in the top's north band to a
+bottom-row slice's north edge (about 240 um with repeaters in the
+channels). A tile-engine word runs from its slice's east edge to its
+register slice in the channel west of the east column, about 215 um from
+the first column, 110 um from the second, under 12 um from the third and
+about 95 um back across its own slice from the east column. The register
+slice's output then has about 100 um to the east pins in the next cycle.
+The slice takes 60% of a period for the path inside its edge on the key
+inputs and 50% on the tile-engine outputs, so its SDC uses 360 ps of input
+delay on ``key_*`` and 450 ps of output delay on ``te_*``, the same figures
+as the top's own ports.
 
 Ring registers
 --------------
@@ -224,6 +239,23 @@ Where requests meet
    * - two ring frames back to back without an idle cycle
      - The second frame's header is not taken and the frame is discarded.
    * - core reset with words waiting at tile-engine ports
-     - ``te_valid`` falls at once and the words are lost.
+     - ``te_valid`` falls at once, and the words in the slices and in the
+       register slices are lost.
+   * - ``te_ready`` low in the cycle a slice offers a word, with a word
+       already at the port
+     - The offered word goes into the skid entry, the word at the port stays,
+       and the slice sees its ready low from the next cycle. The two words
+       leave in their order once ``te_ready`` is high.
+   * - both lanes of a slice dropped in one cycle
+     - One ``stat_drop`` pulse in the next cycle and one owed, which is sent
+       in a later cycle without a drop. The debt saturates at 1,023 pulses.
+   * - a second apply before the core has taken the first
+     - The applied copy takes the newest registers. If the first transfer has
+       not started, one transfer carries the newest. Otherwise a second
+       transfer follows the first, and a batch that starts between the two
+       runs on the older configuration.
+   * - read and write of one SRAM in a cycle
+     - Can't happen. A pass reads one set and writes the other, and a batch
+       is accepted into the set that the drain is not reading.
    * - ``proj_valid`` in the cycle ``rst_n`` falls
      - Not taken, since ``proj_ready`` is already low.

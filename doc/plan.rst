@@ -213,6 +213,11 @@ the SRAMs that hold the pairs it reads. No word is therefore read twice
 without a write between, which keeps the SRAM power to the accesses the sort
 needs.
 
+A pass reads one set and writes the other, and a batch is accepted into the
+set that does not hold the result being drained, so no SRAM is read and
+written in one cycle. The outcome wherever two requests meet on one
+resource is listed in the interface notes, section Where requests meet.
+
 Tile-engine words
 ~~~~~~~~~~~~~~~~~
 
@@ -348,8 +353,10 @@ A batch of 8,192 evenly spread pairs (1,024 a slice) is accepted in 4,096
 cycles at two pairs a cycle. Each pass reads 1,024 pairs at two a cycle in
 512 cycles, plus about 50 cycles for the pipeline, the conflict FIFOs and the
 prefix sum of the next digit, so five passes take about 2,810 cycles. The
-drain takes 1,024 cycles and the top's latency 15, for about 7,950 in
-all against the 8,500 allowed. At 32 buckets a sixth pass adds about 550.
+drain takes 1,024 cycles, the top's latency 15 and the tile-engine register
+slice one more, for about 7,950 in all against the 8,500 allowed. At 32
+buckets a sixth pass adds about 550. The workload measured 7,901 cycles
+(run 20, before the register slices on all eight ports).
 
 A pass stalls for one cycle each time a scatter write finds its conflict
 FIFO full, and at no other time. Evenly spread keys seldom fill a FIFO, so
@@ -362,23 +369,121 @@ Floorplan and clocking
 Slice
 ~~~~~
 
-The slice is a rectangle of about 95 by 190 um at 52% utilization,
-counting cells and SRAMs over the core. Set A is a column of four SRAMs on
-the west edge, mirrored so that the pins face east. Set B is a column on the
-east edge with its pins facing west. The offset table, histograms and
-scatter logic sit in the central column between the pin faces. ``key_*``
-pins are on the north edge and ``te_*`` pins on the east edge.
+Set A is a column of four SRAMs on the west edge, mirrored so that the pins
+face east. Set B is a column on the east edge with its pins facing west.
+The offset table, histograms and scatter logic sit in the central column
+between the pin faces. ``key_*`` pins are on the north edge (M5),
+``te_*`` pins on the east edge (M6, above the SRAM obstructions) and scan
+pins on the south edge (M5).
+
+The sizes follow from the SRAMs, the netlist and the top's track grid:
+
+* The height is fixed at 190.08 um. It holds a column of four SRAMs
+  (16.72 x 42.0 um each) with gaps of about 6.6 um between them, and it is
+  330 steps of the top's 0.576 um slice grid and 2,970 M6 tracks, 594 of
+  them reserved.
+* The core is 1.08 um (four rows) inside the outline. Its width must hold
+  the synthesized cells, their scan twins and the eight SRAMs at 52%
+  utilization, in steps of 1.728 um (32 sites, 36 M5 and 27 M7 pitches),
+  and the outline is never narrower than 95.04 um, which is 2:1. The
+  netlist asks for no more than that, so the 2:1 limit sets the width.
+* The outline is then 95.04 x 190.08 um (18,065.20 um2) and the core
+  92.88 x 187.92 um (17,454 um2). The SRAMs (5,617.9 um2) take 32.2% of the
+  core, which leaves 3,458 um2 for cells at 52%.
+* Rows keep 2.16 um off the SRAM faces, which leaves a logic column 55.12 um
+  wide.
+
+Run 14 placed the slice at 52.1% and routed it at 55.5%, the clock tree,
+fanout and hold buffers making the difference.
 
 Top
 ~~~
 
-The top is about 420 by 425 um. A band of top logic about 20 um high runs
-along the north edge, then a 12 um channel, then two rows of four slices with
-12 um channels between them. The 30 x 30 um keep-out at the north-east
-corner covers the east end of the band and of the channel under it.
-Projection pins sit on the west edge beside the band, so the pipeline runs
-west to east along it, with the crossbar at its centre. Tile-engine pins are
-on the east edge, and ring and scan pins on the south edge.
+The slices sit in two rows of four, all in R0 with their key pins facing
+north. Slice ``s`` is in row ``s / 4`` counted from the north and column
+``s % 4`` counted from the west, so slices 0 to 3 form the north row. A
+band of top logic runs along the north edge above a channel. The
+projection pins sit on the west edge beside the band, so the pipeline runs
+west to east along it, with the crossbar at its centre.
+
+The outline follows from the slice and from the netlist of the top's own
+logic. Slice origins snap to 0.576 um, a common multiple of the M1 to M7
+pitches, so the top's tracks run exactly over the slice's own.
+
+=============================  ================================================  ===========
+item                           derivation                                        um
+=============================  ================================================  ===========
+column pitch                   95.04 + 12 channel, rounded down to 0.576         106.56
+vertical channels (three)      106.56 - 95.04                                    11.52
+row pitch                      190.08 + 12 channel, rounded down to 0.576        201.60
+channel between the rows       201.60 - 190.08                                   11.52
+west, south and east margins   3.0 for the port buffers, rounded up to 0.576     3.456
+width                          3.456 + 3 x 106.56 + 95.04 + 3.456                421.632
+north edge of the slices       3.456 + 201.60 + 190.08                           395.136
+channel under the band         setting                                           12.00
+band                           from the netlist, below                           31.614
+height                         395.136 + 12.00 + 31.614, on the 0.27 row grid     438.75
+core                           0.54 inside the die on each side                  420.552 x 437.67
+=============================  ================================================  ===========
+
+The die is 184,991.04 um2 (1.041:1) and the core 184,063 um2. Channels
+come out at 11.52 to 12.00 um, since rounding down to the slice grid can
+only narrow them.
+
+The band and the channel under it hold the top's own cells. Their height
+together is ``(A x 1.35 / 0.45 + 30^2) / 421.632`` um, where ``A`` is the
+synthesized cell area, 1.35 allows for scan twins and repair, 0.45 is the
+band's utilization, and the keep-out's 900 um2 is added since no cell can
+stand there. The band is that less the 12 um channel, never under 20 um,
+and the height is rounded up to the row grid. For the netlist of run 12
+this gives 31.614 um. The first plan's estimate of about 420 by 425 um with
+a 20 um band assumed the 17,000-cell estimate of the top's logic, which
+came out at 40,397 cells at first synthesis (run 2) and 41,936 at the
+synthesis of the frozen RTL (commit ``d31ac82``).
+
+The outline is frozen at 421.632 x 438.75 um. One more row of band
+(0.27 um) would take the die to 185,104.9 um2, over its goal of
+185,000 um2, so a larger netlist must fit the same band at a higher
+utilization. The utilization of the band with the released RTL has not
+been measured.
+
+The 30 x 30 um keep-out takes the north-east corner (x 391.632 to
+421.632 um, y 408.75 to 438.75 um). It lies within the east end of the
+band, 1.614 um above the band's south edge, over the east slice column and
+the east margin. It does not reach the channel under the band.
+
+Pins
+~~~~
+
+* West edge (M4): the 171 projection pins, ``clk`` and ``rst_n`` on every
+  other track (0.096 um) from the north end down, within the top 20 um of
+  the edge, about 16.6 um in all.
+* East edge (M6): each row's 200 tile-engine pins on every other reserved
+  M6 track (0.64 um) over the east slice of that row, about 128 um centred
+  on the slice's own ``te_*`` pins, so that the words of the west columns
+  run straight across the slices east of them.
+* South edge (M5, every fourth track, 0.192 um): each column's 24 slice
+  scan pins under it, and the 39 ring, ``scan_en`` and top scan pins at the
+  foot of the channel between the first and second columns.
+
+Register slices
+~~~~~~~~~~~~~~~
+
+Every tile-engine port passes through a register slice with a skid entry
+(``u_te_skid_0`` to ``u_te_skid_7``, 98 flops each) in the vertical channel
+west of the east slice column, near the east pins, each bit in the row of
+its pin. A slice's word crosses to the channel in one cycle and from the
+channel to the pin in the next, so neither path has to cross the die within
+the output budget.
+
+Crossing nets and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Open. The routes of the nets that cross the slices on the reserved M6
+tracks (the key buses to the south row and the tile-engine words to the
+register slices and the east pins), and the top's clock tree from the west
+clock pin to the slices and the register slices, are to be described here
+for the released layout.
 
 Clocks
 ~~~~~~
@@ -396,20 +501,23 @@ Chains stay within one level and one clock, so no lockup latch is needed,
 and none is longer than 1,000 flops. The synchronizer flops (``tbu_sync``
 and the core reset synchronizer) are left out of the chains.
 
-=========  =========================  ======  ===================
-level      flops at synthesis         chains  scan ports
-=========  =========================  ======  ===================
-slice      4,401                      6       0 to 5 of the slice
-top        7,558 on ``clk``           8       48 to 55
-top        114 on ``ring_clk``        1       56
-=========  =========================  ======  ===================
+=========  ==================================  ======  ===================
+level      flops on the chains                 chains  scan ports
+=========  ==================================  ======  ===================
+slice      4,401                               6       0 to 5 of the slice
+top        7,950 on ``clk`` (7,558 at freeze)  8       48 to 55
+top        114 on ``ring_clk``                 1       56
+=========  ==================================  ======  ===================
 
-The counts are the flops on the chains of the RTL at freeze, synchronizer
-flops left out. Slice ``s`` takes top chains ``6s`` to ``6s+5``, so the top
-has 57 scan inputs and outputs. The top's count grew from 6,039 when its
-tile test and ellipse setup gained a stage each, and again with the anchor
-tile and the applied configuration. Eight chains on ``clk`` keep each under
-950 flops.
+The counts are the flops of the RTL, synchronizer flops left out. Slice
+``s`` takes top chains ``6s`` to ``6s+5``, so the top has 57 scan inputs and
+outputs. The top's count grew from 6,039 when its tile test and ellipse
+setup gained a stage each, again with the anchor tile and the applied
+configuration, and by 392 with the register slices on the ports of slices
+2, 3, 6 and 7 (see RTL freeze). Its eight chains on ``clk`` then hold 993
+to 994 flops each, six under the limit. That count is derived from the RTL
+and has not been stitched in a run yet. The scan flops have only an
+inverting output, so the data inverts at every flop along a chain.
 
 DFM rules
 ---------
@@ -430,9 +538,56 @@ copy of the kit, as restrictions only:
 Power
 -----
 
-Every SRAM is taken at 3 mW. The 3% static IR-drop limit is split 1.5% to
-the top (from its M9 pins to the slice pins and its own cells) and 1.5% to
-each slice (from its M6 pins to its cells and SRAMs).
+Every SRAM is taken at 3 mW. Both levels have one supply pair, ``VDD`` and
+``VSS``.
+
+Slice grid
+~~~~~~~~~~
+
+* Rails on M1 and M2 (18 nm) along every row.
+* M5 straps 0.12 um wide every 5.4 um across the whole outline. They reach
+  the SRAMs' M4 supply bars from above.
+* M6 straps are bundles of four minimum-width (32 nm) wires on the free
+  tracks between two reserved tracks. A wider strap would need 72 nm to a
+  wire on the reserved track, and the width table gives no width that fits.
+  ``VDD`` has a bundle every 16 groups of five tracks (5.12 um) and ``VSS``
+  one 8 groups after it. Each wire gets one cut on each M5 strap of its net,
+  29 nm west or east of the strap's centre on alternate wires, to keep the
+  33 nm V5 spacing. The bundles are the slice's supply pins.
+
+Top grid
+~~~~~~~~
+
+* Rails on M1 and M2, M5 straps 0.12 um wide and M6 straps 0.288 um wide,
+  both every 1.35 um outside the slices.
+* M7 straps one track (32 nm) wide on the middle track between two
+  reserved tracks, each net every 16 tracks (1.024 um) and ``VSS`` half a
+  pitch from ``VDD``. A wider strap would break the wide-metal spacing to a
+  wire on a reserved track. Extra M7 wires of each net run over the middle
+  of every slice, each joined to the M8 straps of its net above, because a
+  slice's current leaves each pin wire at its middle.
+* M8 straps 0.8 um wide, each net every 2.7 um, the north-most pair ending
+  0.3 um under the core's north edge.
+* M9 straps 1.6 um wide, each net every 10.8 um (39 a net). They are the
+  block's supply pins.
+* Each M7 strap joins the slice's M6 bundles where it crosses them, through
+  the kit's ``VIA67`` on every other wire of a bundle to keep the V6 pitch.
+  The next strap takes the wires in between, so every wire is fed.
+
+IR budget
+~~~~~~~~~
+
+The drops of the two levels add at the slice pins, so the 3% static
+IR-drop limit is split between them. The top takes 1.5%, from its M9 pins
+to the slice pins and its own cells. Each slice takes 1.5%, from its M6
+pins to its cells and SRAMs.
+
+Sign-off read 0.50% on ``VDD`` and 0.47% on ``VSS`` in the slice (run 16)
+and 0.94% and 0.86% in the top (runs 17 and 19), 1.44% and 1.33% in all.
+Run 20 was not measured, and the figures rest on the SRAM's typical-only
+view and the 3 mW per SRAM, so they are estimates. The analysis holds the
+supply ideal at every M9 pin shape, so the drop in the SoC's grid above
+them is outside this budget.
 
 RTL freeze
 ----------
@@ -440,3 +595,34 @@ RTL freeze
 The RTL is frozen at commit ``d31ac82``, the last change for the second
 review's cases. A later RTL change needs a reason from a report, a review or
 a failing test, and is listed here with that reason.
+
+Register slices on every tile-engine port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reason is run 20's slack report (run record "Top route: abstracts with
+a design rule width, and a post-route repair stage", section Results). The
+tile-engine outputs missed by 165.6 ps at SS. They were the ``te_data`` of
+slices 2, 3, 6 and 7, wired from the slice pins straight to the east pins
+across a 286 ps wire (run 19) in which no cell can be sized. ``te_ready``
+into the same slices gave the worst hold, -19.0 ps at FF on 45 endpoints.
+
+Every slice's tile-engine port now passes through a ``tbu_te_skid``
+(``u_te_skid_0`` to ``u_te_skid_7`` in ``tbu_top``) in the vertical channel
+west of the east slice column. ``te_valid`` and ``te_data`` leave from its
+flops, ``te_ready`` ends at its flops and the ready to the slice is a
+register. Before, only slices 0, 1, 4 and 5 had one. The change has these
+effects:
+
+* A word of slices 2, 3, 6 and 7 reaches its port one cycle later. All
+  eight ports now have the same latency, and each still carries one word a
+  cycle (interface notes, section Tile-engine ports).
+* The last word of a batch can leave one cycle later, which adds at most
+  one cycle to the batch time.
+* The top gains 392 flops on ``clk``, and its chains grow to 993 to 994
+  flops (section Scan).
+* Run 20's worst setup path, ``te_ready`` into the held ``te_data``
+  registers of the register slices (-124.3 ps at SS), is not removed by
+  this change.
+
+No bench, layout or sign-off run of the changed RTL is recorded in the
+runs yet.
