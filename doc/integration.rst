@@ -102,8 +102,8 @@ port                 dir  width  budget        inside the block
 
 The ring budgets are against ``ring_clk``. In ``func`` the scan ports are
 held only to one core period (909 ps, and ``scan_out`` without the clock
-latency). In ``shift`` every port has 4.5 ns each way, the ring chain's
-ports against ``ring_clk`` and the rest against ``clk``.
+latency). In ``shift`` every port but ``rst_n`` has 4.5 ns each way, the
+ring chain's ports against ``ring_clk`` and the rest against ``clk``.
 
 The block SDC takes its clock reference (``at_mean_arrival``) from a Tcl
 file installed with the sign-off command, which the SoC's tools will not
@@ -133,8 +133,9 @@ clock          frequency                   pin      feeds
 ``ring_clk``   100 MHz                     south    the ring node only, asynchronous to ``clk``
 =============  ==========================  =======  ==========================================
 
-Both clocks must run while either reset is asserted, because every
-functional flop resets synchronously. The SoC must clock every node of a
+Each clock must run while the reset of its domain is asserted, because
+every functional flop resets synchronously. ``ring_clk`` must also run for
+the core to reload its configuration after a core reset. The SoC must clock every node of a
 ring chain from one ``ring_clk``. Between ``clk`` and ``ring_clk`` the block
 has only synchronizers and a four-phase handshake, each path bounded to one
 core period in the SDC.
@@ -164,7 +165,8 @@ Power-up
    over the ring. No configuration is valid after power-up, so
    ``proj_ready`` stays low until the apply.
 #. ``proj_ready`` rises once every slice is out of reset and the core has
-   taken the applied configuration. ``CTRL.apply`` reads 0 from then on.
+   taken the applied configuration. ``CTRL.apply`` reads 0 once the ring
+   node has seen the core take it.
 
 The time from the apply frame to ``proj_ready`` is set by two synchronizer
 passes through the ring domain (a few ``ring_clk`` cycles) and was not
