@@ -21,6 +21,10 @@ module tbu_tb;
     localparam int     BACKLOG_QUIET       = 1000;     // proj_ready low this long counts as stopped
     localparam int     UNCONFIGURED_WAIT   = 400;      // proj_ready watched with no configuration
     localparam int     HANDOFF_DELAYS      = 10;       // ring cycles swept after an apply frame
+    localparam int     PORT_QUIET          = 64;       // cycles watched for words after proj_ready returns
+    localparam int     SCRIPT_HOLD         = 32;       // shortest long hold of te_ready
+    localparam int     SCRIPT_SEGMENTS     = 8;        // two rounds of the four te_ready patterns
+    localparam int     SCRIPT_LENGTH       = 48;       // cycles of each pattern but the long hold
 
     // RING FRAMES AND REGISTERS
     localparam logic [7:0] WRITE_REQUEST  = 8'h80;
@@ -48,6 +52,7 @@ module tbu_tb;
     localparam int READY_ALWAYS = 0;
     localparam int READY_RANDOM = 1;
     localparam int READY_NONE   = 2;
+    localparam int READY_SCRIPT = 3;
 
     // CLOCKS AND RESETS
     real  period_ns;
@@ -147,6 +152,8 @@ module tbu_tb;
     int          drained_batches = 0;
     bit          te_waiting      [8];
     logic [47:0] te_waiting_word [8];
+    bit          te_streaming    [8];     // a word of a result was taken in the last cycle
+    bit          reset_fell      = 1'b0;  // rst_n fell since the last clk edge
     longint      batch_done_cycle [1:MAX_BATCHES];
 
     // RING TRACKING
@@ -178,6 +185,12 @@ module tbu_tb;
     // TILE-ENGINE STALLS
     bit [7:0] ready_hold = '0;    // held low
     bit [7:0] ready_slow = '0;    // low for long stretches
+
+    // Scripted te_ready patterns, counted by the monitor
+    int script_segment [8];
+    int script_cycle   [8];
+    int script_pattern [8];       // -1 outside the script
+    int script_words   [8][4];    // words taken under each pattern
 
     // RANDOM NUMBERS
     function automatic logic [31:0] next_random(inout logic [31:0] state);
@@ -448,8 +461,9 @@ module tbu_tb;
             // Tile-engine words
             for (int s = 0; s < 8; s++) begin
                 word = te_data[48*s +: 48];
-                if (!rst_n) begin
-                    te_waiting[s] = 1'b0;
+                if (!rst_n || reset_fell) begin
+                    te_waiting[s]   = 1'b0;
+                    te_streaming[s] = 1'b0;
                     continue;
                 end
                 if (te_waiting[s]) begin
@@ -459,6 +473,16 @@ module tbu_tb;
                         fail($sformatf("slice %0d changed te_data from %s to %s before it was taken", s, describe(te_waiting_word[s]), describe(word)));
                     end
                 end
+
+                // A result leaves at one word a cycle while te_ready stays high
+                if (te_streaming[s] && te_ready[s] && !te_valid[s]) begin
+                    fail($sformatf("slice %0d leaves a cycle without a word inside a result, with te_ready high", s));
+                end
+                te_streaming[s] = te_valid[s] && te_ready[s] && !word[47];
+                if (te_valid[s] && te_ready[s] && script_pattern[s] >= 0) begin
+                    script_words[s][script_pattern[s]]++;
+                end
+
                 te_waiting[s]      = te_valid[s] && !te_ready[s];
                 te_waiting_word[s] = word;
                 if (te_valid[s] && !words_allowed) begin
@@ -494,6 +518,7 @@ module tbu_tb;
                 end
             end
             drained_batches = least;
+            reset_fell      = 1'b0;
 
             // Watchdog
             if (progress || ring_progress) begin
@@ -510,6 +535,11 @@ module tbu_tb;
         end
     end
 
+    // A pulse on rst_n may fall between two clk edges
+    always @(negedge rst_n) begin
+        reset_fell = 1'b1;
+    end
+
     // TILE-ENGINE READY
     // Choices 10 to 15 give single-cycle ready pulses and stalls on the words
     // that carry tile_first, tile_last or batch_end, where the drain's skid
@@ -519,6 +549,38 @@ module tbu_tb;
     int slow_window  [8];
     bit slow_high    [8];
 
+    // Each slice starts at its first word and runs the four patterns twice,
+    // from a pattern of its own. The long hold grows with the slice number,
+    // so the slices do not stall in step.
+    function automatic bit scripted_ready(input int s);
+        int hold;
+        int length;
+        bit ready;
+
+        if (script_segment[s] >= SCRIPT_SEGMENTS) begin
+            script_pattern[s] = -1;
+            return 1'b1;
+        end
+        if (script_pattern[s] < 0 && !te_valid[s]) begin
+            return 1'b1;
+        end
+        script_pattern[s] = (s + script_segment[s]) % 4;
+        hold   = SCRIPT_HOLD + 4 * s;
+        length = script_pattern[s] == 0 ? 3 * (hold + 1) : SCRIPT_LENGTH;
+        case (script_pattern[s])
+            0:       ready = script_cycle[s] % (hold + 1) == hold;    // long hold, one cycle high
+            1:       ready = script_cycle[s] % 2 == 1;                 // toggled
+            2:       ready = script_cycle[s] % 3 == 2;                 // two low, one high
+            default: ready = 1'b1;
+        endcase
+        script_cycle[s]++;
+        if (script_cycle[s] == length) begin
+            script_cycle[s] = 0;
+            script_segment[s]++;
+        end
+        return ready;
+    endfunction
+
     always @(negedge clk) begin
         logic [31:0] draw;
         bit          boundary;
@@ -527,6 +589,7 @@ module tbu_tb;
             case (ready_mode)
                 READY_ALWAYS: te_ready[s] = 1'b1;
                 READY_NONE:   te_ready[s] = 1'b0;
+                READY_SCRIPT: te_ready[s] = scripted_ready(s);
                 default: begin
                     if (ready_window[s] == 0) begin
                         draw            = next_random(ready_random);
@@ -1161,6 +1224,11 @@ module tbu_tb;
 
     localparam int MID_SORT_CYCLES = 1400;   // into the third pass of a full slice
 
+    // Core resets at the tile-engine ports
+    localparam int PORT_STALLED  = 0;   // output register and skid entry full, te_ready low
+    localparam int PORT_RELEASED = 1;   // the same, te_ready rising in the reset cycle
+    localparam int PORT_MOVING   = 2;   // a word taken in every cycle
+
     task automatic run_reset_test();
         int         index;
         bit         cut;
@@ -1249,36 +1317,178 @@ module tbu_tb;
         drive_entry(batch_first[4]);
         rst_n = 1'b1;
         phase = "release after the reset in the passes";
+        restart_script();
+        ready_mode = READY_SCRIPT;
         run_batches(4, 1'b0, 1'b0);
+        check_script("batch 4");
+        ready_mode = READY_ALWAYS;
 
-        // Words waiting at the tile-engine ports are lost at a core reset
-        phase = "core reset with words waiting";
-        check_words = 1'b0;
-        ready_mode  = READY_NONE;
-        for (int i = batch_first[batch_count]; i <= batch_final[batch_count]; i++) begin
-            offer(i);
-        end
-        proj_idle();
-        wait_all_te_valid();
-        @(posedge clk);
-        #(0.3);
-        rst_n = 1'b0;
-        core_reset_checks("with every tile-engine word waiting");
-        repeat (20) @(negedge clk);
-        rst_n         = 1'b1;
-        words_allowed = 1'b0;
-        ready_mode    = READY_ALWAYS;
-        index = 0;
-        while (!proj_ready && index < stall_limit) begin
-            @(negedge clk);
-            index++;
-        end
-        if (!proj_ready) begin
-            fail("proj_ready did not rise after the last core reset");
-        end
+        // Words at the tile-engine ports are lost at a core reset
+        port_reset_round(PORT_STALLED, "with every word waiting and te_ready low");
+        port_reset_round(PORT_RELEASED, "with every word waiting and te_ready rising");
+        port_reset_round(PORT_MOVING, "with words moving and te_ready high");
+
+        phase = "batch 2 after the resets at the ports";
+        rewind_batch(2);
+        offer_batch(2);
+        wait_drained(2);
         repeat (100) @(negedge clk);
         ring_check(ADDR_STATUS, 8'h00, status_mask(1'b1), "STATUS after the last core reset");
     endtask
+
+    // TILE-ENGINE PORTS ACROSS A CORE RESET
+    // Each round offers batch 2 again, so the expected words restart at its
+    // first word and a word left from before a reset shows as a mismatch.
+    task automatic rewind_batch(input int b);
+        for (int s = 0; s < 8; s++) begin
+            next_expect[s]   = next_for_slice(s, 1);
+            batches_ended[s] = 0;
+            while (batches_ended[s] < b - 1 && next_expect[s] <= expect_count) begin
+                if (expect_mem[next_expect[s]][47]) begin
+                    batches_ended[s]++;
+                end
+                next_expect[s] = next_for_slice(s, next_expect[s] + 1);
+            end
+        end
+        proj_batch     = b;
+        last_ready_low = 0;
+    endtask
+
+    task automatic offer_batch(input int b);
+        for (int i = batch_first[b]; i <= batch_final[b]; i++) begin
+            offer(i);
+        end
+        proj_idle();
+    endtask
+
+    // Batch 2 waits at every port, with a word in each register slice
+    task automatic fill_ports();
+        rewind_batch(2);
+        ready_mode = READY_NONE;
+        offer_batch(2);
+        wait_all_te_valid();
+        repeat (4) @(negedge clk);
+    endtask
+
+    // te_ready stays low until the core is out of reset, because a word
+    // taken while te_valid is still forced low would go unseen
+    task automatic watch_after_reset(input string when);
+        int waited;
+
+        phase         = $sformatf("release after the core reset %s", when);
+        words_allowed = 1'b0;
+        ready_mode    = READY_NONE;
+        waited        = 0;
+        while (!proj_ready && waited < stall_limit) begin
+            @(negedge clk);
+            waited++;
+        end
+        if (!proj_ready) begin
+            fail($sformatf("proj_ready did not rise after the core reset %s", when));
+        end
+        repeat (PORT_QUIET) @(negedge clk);
+        ready_mode = READY_ALWAYS;
+        repeat (PORT_QUIET) @(negedge clk);
+        words_allowed = 1'b1;
+    endtask
+
+    task automatic port_reset_round(input int kind, input string when);
+        phase = $sformatf("core reset %s", when);
+        fill_ports();
+        if (kind == PORT_MOVING) begin
+            ready_mode = READY_ALWAYS;
+            repeat (12) @(negedge clk);
+        end
+        if (kind == PORT_RELEASED) begin
+            @(negedge clk);
+            ready_mode = READY_ALWAYS;
+            te_ready   = 8'hFF;
+            #(0.1);
+        end else begin
+            @(posedge clk);
+            #(0.3);
+        end
+        if (te_valid != 8'hFF) begin
+            fail($sformatf("te_valid is %02h, not ff, as the core reset %s falls", te_valid, when));
+        end
+        rst_n = 1'b0;
+        core_reset_checks(when);
+        rewind_batch(2);
+        repeat (20) @(negedge clk);
+        rst_n = 1'b1;
+        watch_after_reset(when);
+    endtask
+
+    // CORE RESET PULSES
+    // A pulse that no clk edge sees must still clear the ports. The run is
+    // kept out of the bench's list, which is full.
+    task automatic pulse_round(input bit across_edge, input string when);
+        phase = $sformatf("core reset pulse %s", when);
+        fill_ports();
+        @(posedge clk);
+        #(0.3);
+        rst_n = 1'b0;
+        core_reset_checks(when);
+        rewind_batch(2);
+        if (across_edge) begin
+            @(posedge clk);
+            #(0.3);
+        end else begin
+            #(0.3);
+        end
+        rst_n = 1'b1;
+        watch_after_reset(when);
+    endtask
+
+    task automatic run_pulse_test();
+        before_batch(1);
+        send_batch(1, 1'b0);
+        proj_idle();
+        wait_drained(1);
+        pulse_round(1'b1, "across one clk edge");
+        pulse_round(1'b0, "between two clk edges");
+
+        phase = "batch 2 after the reset pulses";
+        rewind_batch(2);
+        offer_batch(2);
+        wait_drained(2);
+    endtask
+
+    // TE_READY SCRIPT
+    function automatic void restart_script();
+        for (int s = 0; s < 8; s++) begin
+            script_segment[s] = 0;
+            script_cycle[s]   = 0;
+            script_pattern[s] = -1;
+            for (int p = 0; p < 4; p++) begin
+                script_words[s][p] = 0;
+            end
+        end
+    endfunction
+
+    // A result offers a word in every cycle of the script, so each pattern
+    // takes a known number of words.
+    function automatic void check_script(input string what);
+        int expected [4];
+
+        expected[0] = (SCRIPT_SEGMENTS / 4) * 3;
+        expected[1] = (SCRIPT_SEGMENTS / 4) * (SCRIPT_LENGTH / 2);
+        expected[2] = (SCRIPT_SEGMENTS / 4) * (SCRIPT_LENGTH / 3);
+        expected[3] = (SCRIPT_SEGMENTS / 4) * SCRIPT_LENGTH;
+        for (int s = 0; s < 8; s++) begin
+            $display("te_ready script, %s, slice %0d: %0d words after long holds, %0d toggled, %0d at two low and one high, %0d streamed",
+                     what, s, script_words[s][0], script_words[s][1], script_words[s][2], script_words[s][3]);
+            if (script_segment[s] < SCRIPT_SEGMENTS) begin
+                fail($sformatf("slice %0d ran %0d of the %0d te_ready script segments in %s", s, script_segment[s], SCRIPT_SEGMENTS, what));
+            end
+            for (int p = 0; p < 4; p++) begin
+                if (script_words[s][p] != expected[p]) begin
+                    fail($sformatf("slice %0d took %0d words under te_ready pattern %0d in %s, not %0d",
+                                   s, script_words[s][p], p, what, expected[p]));
+                end
+            end
+        end
+    endfunction
 
     // EMPTY WORDS BEHIND A LONG DRAIN
     // Slice 0 holds batch 1 while small batches for slice 1 follow. The top
@@ -1558,7 +1768,9 @@ module tbu_tb;
             ready_choice[s] = 0;
             slow_window[s]  = 0;
             slow_high[s]    = 1'b0;
+            te_streaming[s] = 1'b0;
         end
+        restart_script();
 
         case (test_name)
             "workload": begin case_name = "workload"; end
@@ -1581,6 +1793,7 @@ module tbu_tb;
                 ready_mode = READY_RANDOM;
             end
             "overflow", "reset", "ring", "config", "handoff", "reload": begin case_name = test_name; end
+            "pulse": begin case_name = "reset"; end
             default: begin
                 fail($sformatf("unknown test '%s'", test_name));
                 finish_run();
@@ -1609,6 +1822,7 @@ module tbu_tb;
             "backlog": run_backlog_test();
             "handoff": run_handoff_test();
             "reload":  run_reload_test();
+            "pulse":   run_pulse_test();
             "config": begin
                 ring_register_checks();
                 ring_protocol_checks();
