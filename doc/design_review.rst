@@ -179,6 +179,149 @@ of R14.
        every run failed at power-up and ``test=reload`` sent batch 2 on the
        120 x 100 grid. At ``d31ac82`` all pass.
 
+Tile-engine register slices
+---------------------------
+
+Commit ``4798ec5`` puts a register slice with one skid entry
+(``tbu_te_skid``) on the tile-engine port of every slice, where before only
+slices 0, 1, 4 and 5 had one. The register slice is meant to sit beside the
+east pins and is reset by ``core_rst_n``. Its ready to the slice is the inverse of
+the skid entry's valid, so it comes from a flop, and ``te_valid`` at the
+port is ANDed with ``te_rst_sync_n`` after it. We worked three cases through
+the RTL and the testbench. The testbench changes were run at ``4798ec5``, at
+the commit before it (``a414d6a``) and on copies of the RTL with one fault
+each, and R15 to R17 give what they showed. R18 needs a routed top with the
+eight register slices.
+
+The bench takes twelve runs at most, and its list is full, so the cases of
+R15 and R16 were added to ``test=reset``. The run for R17 fails at
+``4798ec5`` and is kept out of the list until that is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R15
+     - ``te_ready`` is low for 32 to 60 cycles and then high for one
+       cycle, toggled every cycle, and low for two cycles in three, on every
+       slice while a result of 1,024 words drains. In the first cycle of a
+       stall the register slice takes the slice's next word into its skid
+       entry, and from the next cycle the slice's own output stage holds.
+     - none shown
+     - None. No word was lost, repeated or reordered, ``te_valid`` stayed
+       high with its word unchanged while it waited, and a word was taken in
+       every cycle with ``te_ready`` high.
+     - bench run ``test=reset``: batch 4 drains under the four patterns, and
+       the words taken under each are counted on every slice (6, 48, 32 and
+       96). Every run also checks that a result leaves at one word a cycle
+       while ``te_ready`` stays high. A register slice that drops its skid
+       entry fails ``test=reset`` with wrong words, one that lowers
+       ``te_valid`` while a word waits fails it on the hold rule, and one
+       that takes a word only into an empty output register fails it with
+       a gap (and the pattern counts, with the gap check removed).
+   * - R16
+     - ``rst_n`` falls 0.3 ns into a cycle in which the output register and
+       the skid entry of every port hold words: with ``te_ready`` low, with
+       ``te_ready`` rising in that cycle, and with words moving at one a
+       cycle. The register slice clears at the second edge after the fall
+       and the slice's output register at the fourth, so the slices go on offering words
+       into the register slice meanwhile, and with ``te_ready`` high the
+       register slice drops a word that the engine never saw.
+     - none shown
+     - None. ``te_valid`` falls with ``rst_n``, the words held and offered
+       are lost as the interface notes state, and after the release the
+       engine sees nothing until the first word of the next batch.
+     - bench run ``test=reset``, one round for each case on batch 2. After
+       each reset ``te_ready`` stays low until 64 cycles after ``proj_ready``
+       rises and is then high for 64, with no word allowed, and batch 2,
+       offered again, must begin with its first word. A register slice that
+       ignores the reset fails the first round, and a port without the
+       ``te_rst_sync_n`` gate fails as ``rst_n`` falls.
+   * - R17
+     - ``rst_n`` is low for 0.3 ns between two ``clk`` edges, with words
+       waiting at every port. The synchronizer holds ``core_rst_n`` low for
+       two edges, so the register slice leaves reset at the fourth edge,
+       before the slice's output register has cleared (the slice registers
+       its reset). The register slice takes the slice's next word of the cut
+       batch and shows it once ``te_rst_sync_n`` has risen, and every engine
+       can take one word from before the reset.
+     - medium
+     - Open. Either the specification sets a minimum width for ``rst_n``
+       (low at one rising ``clk`` edge at least), or each register slice is
+       also held in reset by ``slice_rst_n`` registered once more, so that
+       it clears with the slice's output register. The second was tried on a
+       copy of the RTL, where ``test=pulse`` and the twelve listed runs pass.
+     - bench run ``test=pulse``, outside the run list and listed in
+       ``signoff/pending``. Its first round, a reset across one ``clk`` edge,
+       passes at ``4798ec5``. The round between two edges fails on all eight
+       ports. At ``a414d6a`` the four ports without a register slice already
+       failed the first round, showing a word for one cycle and then
+       dropping ``te_valid`` while it waited.
+   * - R18
+     - The crossing of a west-column port at SS and FF. The word leaves
+       slice 0, 1, 4 or 5 from its output register and must reach its
+       register slice beside the east pins within a period, over two or
+       three slices on the reserved M6 tracks with repeaters only in the
+       vertical channels, and the ready must come back the same way into
+       the slice's ``te_ready``, which steers its output stage.
+     - open
+     - To be measured on the first routed top with the eight register
+       slices (figures below).
+     - not yet run
+
+The measurements for R18 are to be taken on the routed top with the
+signed-off slice, from the sign-off timing at SS (setup, and hold) and FF
+(hold) and from the project's flat-timing script. The slice keeps 432 ps of
+each tile-engine path inside its edge, because its SDC takes 450 ps of
+input and output delay on ``te_*``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 10 10 10
+
+   * - path or net
+     - what is measured
+     - limit
+     - SS
+     - FF
+   * - longest repeated net from a west-column slice's ``te_data`` or
+       ``te_valid`` pin to its register slice
+     - wire length, repeaters and their channel, worst segment over one
+       slice (length and slew at its far end), net delay
+     - 0.32 ns slew
+     - open
+     - open
+   * - slice output register to ``skid_data``, ``out_data`` and
+       ``out_valid`` of its register slice, flat
+     - setup slack, hold slack, and clock skew between the slice's clock
+       pin and the register slice
+     - 0 ps slack
+     - open
+     - open
+   * - ``skid_valid`` of the register slice to the slice's ``te_ready`` pin,
+       then into the slice's output stage, flat
+     - net length and delay, setup slack, hold slack
+     - 450 ps to the pin, 0 ps slack
+     - open
+     - open
+   * - ``te_ready`` east pins to the 98 loads of each register slice (the
+       two valids and both data registers)
+     - setup slack with 450 ps input delay, hold slack, net length
+     - 0 ps slack
+     - open
+     - open
+   * - register slice ``out_data`` and ``out_valid``, and ``te_rst_sync_n``,
+       to the ``te_data`` and ``te_valid`` east pins
+     - setup slack with 450 ps output delay, net length
+     - 0 ps slack
+     - open
+     - open
+
 Lower-priority points
 ---------------------
 
@@ -203,9 +346,10 @@ Lower-priority points
        in the estimate.
      - Placed timing of the top showed -123 ps on the west columns' paths,
        so the top has a register slice with a skid entry beside the east
-       pins on the ports of slices 0, 1, 4 and 5.
+       pins on the ports of slices 0, 1, 4 and 5, and on every port since
+       ``4798ec5`` (R15 to R18).
      - placed timing of the top, bench runs ``test=random`` (back-pressure
-       on every ``te_ready``)
+       on every ``te_ready``) and ``test=reset``
    * - ``tiles_x`` or ``tiles_y`` of 0.
      - The registers hold the count minus one, so an empty grid can't be
        set.
