@@ -184,10 +184,11 @@ Tile-engine register slices
 
 Commit ``4798ec5`` puts a register slice with one skid entry
 (``tbu_te_skid``) on the tile-engine port of every slice, where before only
-slices 0, 1, 4 and 5 had one. The register slice is meant to sit beside the
-east pins and is reset by ``core_rst_n``. Its ready to the slice is the inverse of
-the skid entry's valid, so it comes from a flop, and ``te_valid`` at the
-port is ANDed with ``te_rst_sync_n`` after it. We worked three cases through
+slices 0, 1, 4 and 5 had one. The register slices sit in the vertical
+channel west of the east slice column and are reset by ``core_rst_n``. The
+ready that a register slice gives its slice is the inverse of the skid
+entry's valid, so it comes from a flop, and ``te_valid`` at the port is
+ANDed with ``te_rst_sync_n`` after it. We worked three cases through
 the RTL and the testbench. The testbench changes were run at ``4798ec5``, at
 the commit before it (``a414d6a``) and on copies of the RTL with one fault
 each, and R15 to R17 give what they showed. R18 needs a routed top with the
@@ -215,7 +216,7 @@ R15 and R16 were added to ``test=reset``. The run for R17 fails at
      - none shown
      - None. No word was lost, repeated or reordered, ``te_valid`` stayed
        high with its word unchanged while it waited, and a word was taken in
-       every cycle with ``te_ready`` high.
+       every cycle with ``te_ready`` high, as the interface notes state.
      - bench run ``test=reset``: batch 4 drains under the four patterns, and
        the words taken under each are counted on every slice (6, 48, 32 and
        96). Every run also checks that a result leaves at one word a cycle
@@ -251,11 +252,13 @@ R15 and R16 were added to ``test=reset``. The run for R17 fails at
        batch and shows it once ``te_rst_sync_n`` has risen, and every engine
        can take one word from before the reset.
      - medium
-     - Open. Either the specification sets a minimum width for ``rst_n``
-       (low at one rising ``clk`` edge at least), or each register slice is
-       also held in reset by ``slice_rst_n`` registered once more, so that
-       it clears with the slice's output register. The second was tried on a
-       copy of the RTL, where ``test=pulse`` and the twelve listed runs pass.
+     - Open. The integration notes ask for ``rst_n`` low across four rising
+       ``clk`` edges at power-up, but neither they nor the specification set
+       a minimum for a later core reset. Either one is stated (a reset across
+       one edge already passes), or each register slice is also held in
+       reset by ``slice_rst_n`` registered once more, so that it clears with
+       the slice's output register. The second was tried on a copy of the
+       RTL, where ``test=pulse`` and the twelve listed runs pass.
      - bench run ``test=pulse``, outside the run list and listed in
        ``signoff/pending``. Its first round, a reset across one ``clk`` edge,
        passes at ``4798ec5``. The round between two edges fails on all eight
@@ -263,12 +266,14 @@ R15 and R16 were added to ``test=reset``. The run for R17 fails at
        failed the first round, showing a word for one cycle and then
        dropping ``te_valid`` while it waited.
    * - R18
-     - The crossing of a west-column port at SS and FF. The word leaves
-       slice 0, 1, 4 or 5 from its output register and must reach its
-       register slice beside the east pins within a period, over two or
-       three slices on the reserved M6 tracks with repeaters only in the
-       vertical channels, and the ready must come back the same way into
-       the slice's ``te_ready``, which steers its output stage.
+     - The crossing of a first-column port at SS and FF. The word leaves
+       its slice's output register and must reach its register slice in the
+       channel west of the east column within a period, about 215 um over
+       two slices on the reserved M6 tracks with repeaters only in the
+       channels between, and the ready must come back the same way into the
+       slice's ``te_ready``, which steers its output stage. In the next
+       cycle the register slice's word crosses the east column (about
+       100 um) to the east pins, where no repeater can stand.
      - open
      - To be measured on the first routed top with the eight register
        slices (figures below).
@@ -289,10 +294,17 @@ input and output delay on ``te_*``.
      - limit
      - SS
      - FF
-   * - longest repeated net from a west-column slice's ``te_data`` or
+   * - longest repeated net from a first-column slice's ``te_data`` or
        ``te_valid`` pin to its register slice
      - wire length, repeaters and their channel, worst segment over one
        slice (length and slew at its far end), net delay
+     - 0.32 ns slew
+     - open
+     - open
+   * - net from an east-column slice's ``te_data`` or ``te_valid`` pin
+       back over its own slice (about 95 um) to its register slice
+     - wire length and slew at the register slice, with no repeater over
+       the slice
      - 0.32 ns slew
      - open
      - open
@@ -316,8 +328,8 @@ input and output delay on ``te_*``.
      - open
      - open
    * - register slice ``out_data`` and ``out_valid``, and ``te_rst_sync_n``,
-       to the ``te_data`` and ``te_valid`` east pins
-     - setup slack with 450 ps output delay, net length
+       to the ``te_data`` and ``te_valid`` east pins, across the east column
+     - setup slack with 450 ps output delay, net length and slew at the pin
      - 0 ps slack
      - open
      - open
