@@ -14,7 +14,7 @@ TOP_GRID = $(call latest,$(TOP),$(PLACED_STAGES) 3_pdn.odb)
 SLICE_CELLS = $(call latest,$(SLICE),$(PLACED_STAGES) 1_synth.v)
 TOP_CELLS = $(call latest,$(TOP),$(PLACED_STAGES) 1_synth.v)
 
-.PHONY: checks check-xprop check-scan check-slvt check-ir check-dfm check-flat test-checks
+.PHONY: checks check-xprop check-scan check-slvt check-ir check-dfm check-abstract check-flat test-checks
 
 # XPROP_SOURCE is synth, final (signoff's netlists) or rtl.
 XPROP_NETLISTS = $(if $(filter synth,$(XPROP_SOURCE)),$(SLICE)/1_synth.v $(TOP)/1_synth.v) \
@@ -39,11 +39,18 @@ check-ir: $(KIT_STAMP)
 check-dfm:
 	$(CHECK_OPENROAD_PYTHON) checks/dfm_compliance.py --db tbu_slice=$(SLICE)/6_final.odb --db tbu_top=$(TOP)/6_final.odb
 
+# Each abstract against its routed database: pins, open tracks, obstructions
+# and the keep-out.
+check-abstract: $(SLICE_ABSTRACT) $(TOP_ABSTRACT)
+	$(CHECK_OPENROAD_PYTHON) checks/abstract_tracks.py \
+	    --lef tbu_slice=$(SLICE)/abstract/tbu_slice.lef --db tbu_slice=$(SLICE)/6_final.odb \
+	    --lef tbu_top=$(TOP)/abstract/tbu_top.lef --db tbu_top=$(TOP)/6_final.odb
+
 check-flat:
 	FLAT_TOP=$(SIGNOFF_OUT)/tbu_top FLAT_SLICE=$(SIGNOFF_OUT)/tbu_slice sta -no_init -no_splash -exit checks/flat_timing.tcl
 
 # Every check runs, and the target fails at the end if any of them failed.
-CHECKS := check-xprop check-scan check-slvt check-ir check-dfm check-flat
+CHECKS := check-xprop check-scan check-slvt check-ir check-dfm check-abstract check-flat
 checks:
 	@failed=""; \
 	for target in $(CHECKS); do \
@@ -61,5 +68,7 @@ test-checks:
 	run tests/checks/run_slvt_share.sh $(SLICE)/1_synth.v $(TOP)/1_synth.v; \
 	run tests/checks/run_ir_sum.sh; \
 	run tests/checks/run_dfm_compliance.sh $(SLICE)/6_final.odb; \
+	run tests/checks/run_abstract_tracks.sh tbu_slice $(SLICE)/abstract/tbu_slice.lef $(SLICE)/6_final.odb; \
+	run tests/checks/run_abstract_tracks.sh tbu_top $(TOP)/abstract/tbu_top.lef $(TOP)/6_final.odb; \
 	run tests/checks/run_flat_timing.sh $(SIGNOFF_OUT)/tbu_top $(SIGNOFF_OUT)/tbu_slice; \
 	if [ -n "$$failed" ]; then echo "tests failed:$$failed"; exit 1; fi
