@@ -1,6 +1,6 @@
-# Every layer that the top uses is obstructed whole, except the north-east
-# keep-out on every layer up to M7 and the reserved M7 tracks, which are
-# opened with their spacing for the SoC's own routing. Every M7 shape in
+# Every layer up to M7 is obstructed whole, except the north-east keep-out
+# and the reserved M7 tracks, which are opened with their spacing for the
+# SoC's own routing. M8 and M9 carry the supply pins alone. Every M7 shape in
 # the top has the layer's minimum width (supply straps, signal wires, and
 # clock wires whose rule widens only their spacing), so the M7 strips carry
 # that width as their design rule width (flow/common/abstract_width.tcl);
@@ -72,7 +72,36 @@ foreach layer {LVTN LVTP M1 M2 M3 M4 M5 M6 M7} {
         error "abstract: no whole $layer obstruction found in the LEF"
     }
 }
+# M8 AND M9
+# Neither layer is obstructed, so that the SoC's grid can meet the M9 pins
+# from above. The M8 straps are given as shapes of their supply pins
+# instead, so that they are still seen.
+set m8 [[ord::get_db_tech] findLayer M8]
+foreach net_name {VDD VSS} {
+    set straps {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m8} {
+                lappend straps [rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    if {![llength $straps]} {
+        error "abstract: no M8 strap of $net_name in the database"
+    }
+    set pattern "(\n  PIN $net_name\n(?:\[^\n\]*\n)*?    PORT\n(?:\[^\n\]*\n)*?)(    END\n  END $net_name\n)"
+    set straps [string map {"     RECT" "        RECT"} [join $straps \n]]
+    if {[regsub $pattern $text "\\1      LAYER M8 ;\n$straps\n\\2" text] != 1} {
+        error "abstract: no supply pin $net_name found in the LEF"
+    }
+}
+foreach layer {M8 M9} {
+    if {[regsub "\n    LAYER $layer ;\n     RECT  \[^\n\]*\n" $text "\n" text] != 1} {
+        error "abstract: no whole $layer obstruction found in the LEF"
+    }
+}
+
 set lef [open $views/tbu_top.lef w]
 puts -nonewline $lef $text
 close $lef
-puts "abstract: [expr {[llength $reserved] - 1}] reserved M7 tracks and the keep-out left open"
+puts "abstract: [expr {[llength $reserved] - 1}] reserved M7 tracks, the keep-out, M8 and M9 left open"
