@@ -15,6 +15,7 @@ from dfm_compliance import LEVELS, plain, read_rules, via_metal, wire_shapes  # 
 
 TOP_ROUTING_LAYER = {"tbu_slice": 6, "tbu_top": 7}
 KEEPOUT_UM = {"tbu_slice": 0.0, "tbu_top": 30.0}
+POWER_LAYERS = ["V8", "M8", "M9"]  # supply pins may cross the keep-out
 PIN_SIDES = {
     "tbu_slice": [(r"key_.*|clk|rst_n|stat_.*", "north"), (r"te_.*", "east"), (r"scan_.*", "south")],
     "tbu_top": [(r"proj_.*|clk|rst_n", "west"), (r"te_.*", "east"), (r"ring_.*|scan_.*", "south")],
@@ -340,17 +341,33 @@ def check_level(level, lef_path, db_path, rule):
     report(not problems, f"{level} obstructions: {'; '.join(problems) or detail}")
 
     # KEEP-OUT
-    # The keep-out is left open on every layer, so that the SoC can place
-    # and wire its monitor there, as the reserved tracks are left open for
-    # its routes.
+    # The database blocks the keep-out for the level's own cells and wires
+    # on M1-M7. The abstract leaves it open below M8, so that the SoC can
+    # place and wire its monitor there.
     if keepout_rect:
-        inside = [f"{name} obstruction" for name, rects in obstructions.items()
+        inside = [f"{name} obstruction" for name, rects in obstructions.items() if name not in POWER_LAYERS
                   for rect in rects if overlap(rect, keepout_rect)]
         inside += [f"pin {name} on {layer}" for name, pin in macro.pins.items() for layer, rect in pin["rects"]
-                   if overlap(rect_units(rect, f"pin {name}"), keepout_rect)]
-        report(not inside, f"{level} keep-out: {KEEPOUT_UM[level]:.0f} x {KEEPOUT_UM[level]:.0f} um at the "
-               f"north-east corner " + (f"holds {len(inside)} shapes, first {inside[0]}" if inside
-                                        else "holds no obstruction or pin on any layer"))
+                   if layer not in POWER_LAYERS and overlap(rect_units(rect, f"pin {name}"), keepout_rect)]
+        area = (keepout_rect[0] + x0, keepout_rect[1] + y0, keepout_rect[2] + x0, keepout_rect[3] + y0)
+
+        def covered(box):
+            return box.xMin() <= area[0] and box.yMin() <= area[1] and box.xMax() >= area[2] and box.yMax() >= area[3]
+
+        blocked = [f"M{number}" for number in range(1, 8)
+                   if any(obstruction.getBBox().getTechLayer() is not None
+                          and obstruction.getBBox().getTechLayer().getName() == f"M{number}"
+                          and covered(obstruction.getBBox()) for obstruction in block.getObstructions())]
+        placement = any(not blockage.isSoft() and covered(blockage.getBBox()) for blockage in block.getBlockages())
+        problems = [f"the abstract holds {len(inside)} shapes there, first {inside[0]}"] if inside else []
+        if len(blocked) < 7:
+            problems.append(f"the database blocks only {', '.join(blocked) or 'no layer'} of M1-M7")
+        if not placement:
+            problems.append("the database has no placement blockage over it")
+        report(not problems, f"{level} keep-out: {KEEPOUT_UM[level]:.0f} x {KEEPOUT_UM[level]:.0f} um at the "
+               "north-east corner: " + ("; ".join(problems) if problems else
+                                        "blocked on placement and M1-M7 in the database, "
+                                        "no obstruction or pin below M8 in the abstract"))
 
     # OPEN TRACKS AGAINST THE DATABASE
     routed = any(net.getWire() is not None for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND"))

@@ -165,7 +165,7 @@ expect "an obstruction above the routing layers fails" \
 if [ $level = tbu_top ]; then
     run keepout $work/keepout.lef "$database"
     expect "an obstruction in the keep-out fails" \
-        "[ \$(cat $work/keepout.status) -ne 0 ] && grep -q '^FAIL $level keep-out: .* holds 1 shapes' $work/keepout.log"
+        "[ \$(cat $work/keepout.status) -ne 0 ] && grep -q '^FAIL $level keep-out: .*the abstract holds 1 shapes' $work/keepout.log"
 fi
 
 run wire "$lef" $work/spoiled.odb
