@@ -1,4 +1,4 @@
-"""usage: openroad -python -no_init checks/dfm_compliance.py [--db LEVEL=PATH] [--rules flow/dfm_rules.tcl]"""
+"""usage: openroad -python -no_init checks/dfm_compliance.py [--db LEVEL=PATH] [--rules flow/dfm_rules.tcl] [--report PATH]"""
 import argparse
 import bisect
 import json
@@ -17,12 +17,20 @@ PADDED_PINS = 5
 # access, where the router must come down to the pin's layer.
 PIN_ACCESS_UM = 2.0
 
+SECTIONS = ["rules applied", "reserved tracks", "clock trunks", "padding"]
+
 results = []
+lines = {section: [] for section in SECTIONS + ["inputs"]}
+checked = set()
 
 
-def report(passed, text):
+def report(passed, text, section="inputs", level=None):
     results.append(passed)
-    print(f"{'PASS' if passed else 'FAIL'} {text}")
+    line = f"{'PASS' if passed else 'FAIL'} {text}"
+    lines[section].append(line)
+    if level:
+        checked.add((level, section))
+    print(line)
 
 
 def plain(name):
@@ -122,6 +130,7 @@ def check_reserved(block, tech, level, rule, units):
 
     signal = {}
     supply = {}
+    examined = {"signal": 0, "supply": 0}
     for net in block.getNets():
         is_supply = net.getSigType() in ("POWER", "GROUND")
         boxes = []
@@ -139,7 +148,9 @@ def check_reserved(block, tech, level, rule, units):
                 for box in bpin.getBoxes():
                     if box.getTechLayer() is not None:
                         boxes.append((box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
-        hits = [box for name, box in boxes if name == rule["layer"] and on_tracks(box, horizontal, reserved, half_width)]
+        on_layer = [box for name, box in boxes if name == rule["layer"]]
+        examined["supply" if is_supply else "signal"] += len(on_layer)
+        hits = [box for box in on_layer if on_tracks(box, horizontal, reserved, half_width)]
         if hits:
             (supply if is_supply else signal)[plain(net.getName())] = hits
 
@@ -152,7 +163,8 @@ def check_reserved(block, tech, level, rule, units):
                       f"({box[0] / units:.3f}, {box[1] / units:.3f})")
         else:
             detail = f"no {kind} shape on {len(reserved)} {where}"
-        report(not found, f"{level} {kind} wire on reserved tracks: {detail}")
+        detail += f"; {examined[kind]} {kind} shapes on {rule['layer']} examined"
+        report(not found, f"{level} {kind} wire on reserved tracks: {detail}", "reserved tracks", level)
 
 
 def check_trunks(block, level, rule, units):
@@ -163,12 +175,12 @@ def check_trunks(block, level, rule, units):
         return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
 
     def near(box, pins):
-        return any(max(box[0] - x, x - box[2], box[1] - y, y - box[3]) <= reach for x, y in pins)
+        return [index for index, (x, y) in enumerate(pins) if max(box[0] - x, x - box[2], box[1] - y, y - box[3]) <= reach]
 
     for port in clock_ports(level):
         bterm = block.findBTerm(port)
         if bterm is None or bterm.getNet() is None:
-            report(False, f"{level} clock trunk of {port}: no such port or net")
+            report(False, f"{level} clock trunk of {port}: no such port or net", "clock trunks", level)
             continue
 
         # Trunk nets drive only buffers and inverters. A net that reaches a
@@ -200,33 +212,53 @@ def check_trunks(block, level, rule, units):
             pending += children
 
         if not trunk:
-            report(False, f"{level} clock trunk of {port}: no buffer drives only buffers, so no tree is built")
+            report(False, f"{level} clock trunk of {port}: no buffer drives only buffers, so no tree is built",
+                   "clock trunks", level)
             continue
 
+        # Wire by layer, pin access apart
         length = {}
         off_layer = 0.0
+        access = 0.0
         offenders = []
+        pin_count = 0
+        accessed = 0
         for net in trunk:
             pins = [centre(iterm.getBBox()) for iterm in net.getITerms()]
             pins += [centre(bterm.getBBox()) for bterm in net.getBTerms()]
+            pin_count += len(pins)
+            reached = set()
             for name, box in wire_shapes(net):
                 size = max(box[2] - box[0], box[3] - box[1]) / units
                 length[name] = length.get(name, 0.0) + size
                 if name in permitted:
                     continue
-                if not near(box, pins):
+                close = near(box, pins)
+                if close:
+                    access += size
+                    reached.update(close)
+                else:
                     off_layer += size
                     offenders.append(plain(net.getName()))
+            accessed += len(reached)
         total = sum(length.values())
         if total == 0:
-            report(False, f"{level} clock trunk of {port}: {len(trunk)} trunk nets carry no wire")
+            report(False, f"{level} clock trunk of {port}: {len(trunk)} trunk nets carry no wire", "clock trunks", level)
             continue
         on_layers = sum(value for name, value in length.items() if name in permitted)
-        detail = (f"{len(trunk)} trunk nets, {total:.1f} um of wire, {on_layers / total:.1%} on "
-                  f"{'-'.join(rule['trunk'])}, {off_layer:.2f} um elsewhere beyond pin access")
+        layers = ", ".join(f"{name} {value:.1f}" for name, value in sorted(length.items(), key=lambda item: layer_order(item[0])))
+        detail = (f"{len(trunk)} trunk nets, {total:.1f} um of wire ({layers}), {on_layers / total:.1%} on "
+                  f"{'-'.join(rule['trunk'])}; pin access {access:.1f} um on other layers within "
+                  f"{PIN_ACCESS_UM} um of {accessed} of {pin_count} trunk pins; "
+                  f"{off_layer:.2f} um elsewhere beyond pin access")
         if offenders:
-            detail += f" (first {offenders[0]})"
-        report(not offenders, f"{level} clock trunk of {port}: {detail}")
+            detail += f" in {len(set(offenders))} nets (first {offenders[0]})"
+        report(not offenders, f"{level} clock trunk of {port}: {detail}", "clock trunks", level)
+
+
+def layer_order(name):
+    match = re.fullmatch(r"M(\d+)", name)
+    return int(match.group(1)) if match else 99
 
 
 def check_padding(block, level, units):
@@ -267,12 +299,30 @@ def check_padding(block, level, units):
                     macro.xMin() - PADDING_SITES * site < box.xMax() and box.xMin() < macro.xMax() + PADDING_SITES * site:
                 crowded[inst.getId()] = inst
 
-    detail = f"{len(crowded)} of {len(padded)} flops, clock gates and wide cells have a cell within one site"
+    classes = {}
+    for inst in padded.values():
+        kind = padded_class(inst.getMaster())
+        counts = classes.setdefault(kind, [0, 0])
+        counts[1] += 1
+        counts[0] += inst.getId() in crowded
+    by_class = ", ".join(f"{kind} {classes[kind][0]} of {classes[kind][1]}"
+                         for kind in ("flops", "clock gates", "wide cells") if kind in classes)
+    detail = (f"{len(crowded)} of {len(padded)} padded cells have a cell or macro within one site ({by_class}); "
+              "taps, fillers and decaps are not counted as neighbours")
     if crowded:
         first = next(iter(crowded.values()))
         x, y = first.getLocation()
-        detail += f", first {plain(first.getName())} at ({x / units:.3f}, {y / units:.3f})"
-    report(not crowded and bool(padded), f"{level} padding: {detail}")
+        detail += f"; first {plain(first.getName())} at ({x / units:.3f}, {y / units:.3f})"
+    report(not crowded and bool(padded), f"{level} padding: {detail}", "padding", level)
+
+
+def padded_class(master):
+    name = master.getName()
+    if name.startswith(("DFF", "SDF")):
+        return "flops"
+    if name.startswith("ICG"):
+        return "clock gates"
+    return "wide cells"
 
 
 def check_level(level, path, rules):
@@ -295,16 +345,45 @@ def check_level(level, path, rules):
     expected = f"{rule['layer']} {rule['period']}"
     report(recorded is not None and recorded.getValue() == expected,
            f"{level} rules applied: the database records reserved tracks "
-           f"'{recorded.getValue() if recorded else 'none'}', the rule script '{expected}'")
+           f"'{recorded.getValue() if recorded else 'none'}', the rule script '{expected}'", "rules applied", level)
 
-    for name, step in (("reserved tracks", lambda: check_reserved(block, tech, level, rule, units)),
-                       ("clock trunks", lambda: check_trunks(block, level, rule, units)),
-                       ("padding", lambda: check_padding(block, level, units))):
+    for section, step in (("reserved tracks", lambda: check_reserved(block, tech, level, rule, units)),
+                          ("clock trunks", lambda: check_trunks(block, level, rule, units)),
+                          ("padding", lambda: check_padding(block, level, units))):
         try:
             step()
         except Exception as error:
             traceback.print_exc(file=sys.stderr)
-            report(False, f"{level} {name}: could not be checked ({error})")
+            report(False, f"{level} {section}: could not be checked ({error})", section, level)
+
+
+# REPORT FILE
+def write_report(path, rules, rules_path, paths, levels):
+    headings = {"inputs": "INPUTS", "rules applied": "RULES APPLIED"}
+    if rules:
+        headings["reserved tracks"] = "RESERVED TRACKS: no signal wire on " + ", ".join(
+            f"every {rules[level]['period']}th {rules[level]['layer']} track in {level}" for level in levels)
+        headings["clock trunks"] = "CLOCK TRUNKS: trunk wire on " + ", ".join(
+            f"{'-'.join(rules[level]['trunk'])} in {level}" for level in levels) + \
+            f", with wire on other layers within {PIN_ACCESS_UM} um of a pin of its net counted as pin access"
+    else:
+        headings["reserved tracks"] = "RESERVED TRACKS"
+        headings["clock trunks"] = "CLOCK TRUNKS"
+    headings["padding"] = (f"PADDING: {PADDING_SITES} site free on each side of every flop, clock gate "
+                           f"and cell with {PADDED_PINS} or more signal pins")
+    text = ["DFM compliance of the routed databases", ""]
+    text += [f"rules: {rules_path}"]
+    text += [f"{level}: {paths[level]}" for level in levels]
+    if "tbu_top" in levels:
+        text += ["The top's database holds the slices as abstracts, so its lines cover the top's own wires and cells."]
+    for section in ["inputs"] + SECTIONS:
+        if section == "inputs" and not lines[section]:
+            continue
+        text += ["", headings[section]] + lines[section]
+    failed = results.count(False)
+    text += ["", f"{len(results) - failed} passed, {failed} failed"]
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(text) + "\n")
 
 
 def main():
@@ -313,6 +392,7 @@ def main():
                         help="a level's routed database (default: build/LEVEL/6_final.odb)")
     parser.add_argument("--level", choices=LEVELS, action="append", help="one level only (default: both)")
     parser.add_argument("--rules", default="flow/dfm_rules.tcl")
+    parser.add_argument("--report", type=Path, default=Path("build/checks/dfm_compliance.rpt"))
     args = parser.parse_args()
 
     paths = {level: Path(f"build/{level}/6_final.odb") for level in LEVELS}
@@ -321,6 +401,7 @@ def main():
         if level not in LEVELS or not path:
             parser.error(f"--db takes LEVEL=PATH, got {entry}")
         paths[level] = Path(path)
+    levels = args.level or LEVELS
 
     try:
         rules = read_rules(args.rules)
@@ -328,7 +409,7 @@ def main():
         report(False, f"rules: could not be read ({error})")
         rules = None
     if rules:
-        for level in args.level or LEVELS:
+        for level in levels:
             try:
                 if not paths[level].is_file():
                     raise ValueError(f"no database {paths[level]}")
@@ -337,8 +418,16 @@ def main():
                 traceback.print_exc(file=sys.stderr)
                 report(False, f"{level}: could not be checked ({error})")
 
+    # A section that gave no line for a level is a miss.
+    for level in levels:
+        for section in SECTIONS:
+            if (level, section) not in checked:
+                report(False, f"{level} {section}: not checked", section, level)
+
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")
+    write_report(args.report, rules, args.rules, paths, levels)
+    print(f"report: {args.report}")
     sys.stdout.flush()
     # openroad -python reports a SystemExit as an error with its trace, so a
     # failing run leaves through os._exit.

@@ -36,8 +36,11 @@ check-ir: $(KIT_STAMP)
 	    --report tbu_slice=$(SIGNOFF_OUT)/tbu_slice/report.json --report tbu_top=$(SIGNOFF_OUT)/tbu_top/report.json \
 	    $(if $(SLICE_GRID),--db tbu_slice=$(SLICE_GRID)) $(if $(TOP_GRID),--db tbu_top=$(TOP_GRID))
 
-check-dfm:
-	$(CHECK_OPENROAD_PYTHON) checks/dfm_compliance.py --db tbu_slice=$(SLICE)/6_final.odb --db tbu_top=$(TOP)/6_final.odb
+# The compliance report of both routed databases, also written to a file.
+DFM_REPORT ?= build/checks/dfm_compliance.rpt
+check-dfm: $(SLICE)/6_final.odb $(TOP)/6_final.odb
+	$(CHECK_OPENROAD_PYTHON) checks/dfm_compliance.py --db tbu_slice=$(SLICE)/6_final.odb --db tbu_top=$(TOP)/6_final.odb \
+	    --report $(DFM_REPORT)
 
 # Each abstract against its routed database: pins, open tracks, obstructions
 # and the keep-out.
