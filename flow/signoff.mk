@@ -34,21 +34,60 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 # HAND-OFF VIEWS
-# GDS, abstract, Liberty by corner, netlist, parasitics and constraints of
-# each level, gathered from the build. Nothing here is committed.
+# GDS, abstract, Liberty by corner, netlist, parasitics by corner and
+# constraints by mode of each level, gathered from the build. Nothing here
+# is committed. HANDOFF_LEVELS=tbu_slice gathers the slice alone.
 HANDOFF ?= build/handoff
+HANDOFF_LEVELS ?= tbu_slice tbu_top
 HANDOFF_CORNERS := ss ff tt
+HANDOFF_MODES := func shift
+HANDOFF_SCRIPTS := flow/common/libraries.tcl flow/common/extract.tcl flow/common/handoff_spef.tcl \
+    flow/common/handoff_sdc.tcl
+
+# Parasitics of each corner and constraints of each mode, each in a session
+# of its own on the final database. The constraints are written out with
+# the routed clock tree's reference registers resolved.
+$(SLICE)/views.stamp: $(SLICE)/6_final.odb FORCE
+	$(call stamp,$(SLICE)/6_final.odb $(HANDOFF_SCRIPTS) flow/slice/settings.tcl \
+	    $(foreach mode,$(HANDOFF_MODES),constraints/tbu_slice_$(mode).sdc))
+$(SLICE)/views/tbu_slice_%.spef: $(SLICE)/views.stamp
+	@mkdir -p $(@D)
+	$(SLICE_ENV) CORNER=$* $(OPENROAD) flow/common/handoff_spef.tcl $(call logged,$(SLICE)/logs/12_spef_$*.log)
+$(SLICE)/views/tbu_slice_%.sdc: $(SLICE)/views/tbu_slice_ss.spef
+	$(SLICE_ENV) MODE=$* $(OPENROAD) flow/common/handoff_sdc.tcl $(call logged,$(SLICE)/logs/13_sdc_$*.log)
+
+$(TOP)/views.stamp: $(TOP)/6_final.odb $(TOP_SLICE_VIEWS) FORCE
+	$(call stamp,$(TOP)/6_final.odb $(TOP_SLICE_VIEWS) $(HANDOFF_SCRIPTS) flow/top/settings.tcl \
+	    $(foreach mode,$(HANDOFF_MODES),constraints/tbu_top_$(mode).sdc))
+$(TOP)/views/tbu_top_%.spef: $(TOP)/views.stamp
+	@mkdir -p $(@D)
+	$(TOP_ENV) $(TOP_VIEWS) CORNER=$* $(OPENROAD) flow/common/handoff_spef.tcl $(call logged,$(TOP)/logs/12_spef_$*.log)
+$(TOP)/views/tbu_top_%.sdc: $(TOP)/views/tbu_top_ss.spef
+	$(TOP_ENV) $(TOP_VIEWS) MODE=$* $(OPENROAD) flow/common/handoff_sdc.tcl $(call logged,$(TOP)/logs/13_sdc_$*.log)
+
+# $(1) is the level, $(2) its build folder.
+handoff_views = $(2)/6_final.gds $(2)/6_final.v $(2)/abstract/$(1).lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(2)/abstract/$(1)_$(corner).lib $(2)/views/$(1)_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(2)/views/$(1)_$(mode).sdc)
 
 define handoff_level
+	rm -rf $(HANDOFF)/$(1)
 	@mkdir -p $(HANDOFF)/$(1)
-	cp $(2)/6_final.gds $(2)/6_final.v $(2)/6_final.spef $(HANDOFF)/$(1)/
-	cp $(2)/abstract/$(1).lef $(HANDOFF)/$(1)/
-	for corner in $(HANDOFF_CORNERS); do cp $(2)/abstract/$(1)_$$corner.lib $(HANDOFF)/$(1)/; done
-	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(2)/abstract/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)/abstract/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(2)/views/$(1)_$(corner).spef) $(HANDOFF)/$(1)/
+	cp $(foreach mode,$(HANDOFF_MODES),$(2)/views/$(1)_$(mode).sdc) $(HANDOFF)/$(1)/
 endef
 
-handoff: gds-slice abstract-slice gds-top abstract-top
+.PHONY: handoff-slice handoff-top
+handoff-slice: $(call handoff_views,tbu_slice,$(SLICE))
 	$(call handoff_level,tbu_slice,$(SLICE))
+
+handoff-top: $(call handoff_views,tbu_top,$(TOP))
 	$(call handoff_level,tbu_top,$(TOP))
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST
-	@cat $(HANDOFF)/MANIFEST
+
+# The Liberty files are marked as estimates, and the folder gets a README
+# with the sign-off verdict of each level and a MANIFEST of hashes.
+handoff: $(patsubst tbu_%,handoff-%,$(HANDOFF_LEVELS))
+	$(PYTHON) flow/common/handoff.py $(HANDOFF) $(HANDOFF_LEVELS) --signoff $(SIGNOFF_OUT)
