@@ -195,8 +195,7 @@ each, and R15 to R17 give what they showed. R18 needs a routed top with the
 eight register slices.
 
 The bench takes twelve runs at most, and its list is full, so the cases of
-R15 and R16 were added to ``test=reset``. The run for R17 fails at
-``4798ec5`` and is kept out of the list until that is fixed.
+R15 to R17 were added to ``test=reset``.
 
 .. list-table::
    :header-rows: 1
@@ -252,19 +251,16 @@ R15 and R16 were added to ``test=reset``. The run for R17 fails at
        batch and shows it once ``te_rst_sync_n`` has risen, and every engine
        can take one word from before the reset.
      - medium
-     - Open. The integration notes ask for ``rst_n`` low across four rising
-       ``clk`` edges at power-up, but neither they nor the specification set
-       a minimum for a later core reset. Either one is stated (a reset across
-       one edge already passes), or each register slice is also held in
-       reset by ``slice_rst_n`` registered once more, so that it clears with
-       the slice's output register. The second was tried on a copy of the
-       RTL, where ``test=pulse`` and the twelve listed runs pass.
-     - bench run ``test=pulse``, outside the run list and listed in
-       ``signoff/pending``. Its first round, a reset across one ``clk`` edge,
-       passes at ``4798ec5``. The round between two edges fails on all eight
-       ports. At ``a414d6a`` the four ports without a register slice already
-       failed the first round, showing a word for one cycle and then
-       dropping ``te_valid`` while it waited.
+     - Fixed in the RTL. Each register slice is also held in reset by its
+       slice's ``slice_rst_n`` registered once more, so that it leaves
+       reset no earlier than the slice's output register clears.
+     - bench run ``test=reset``, which now ends with two pulse rounds (a
+       reset across one ``clk`` edge and one between two edges) and passes
+       with the fix (16 of 16 bench items). ``test=pulse`` runs the two
+       rounds alone. The round between two edges fails on all eight ports
+       at ``4798ec5``, and at ``a414d6a`` the four ports without a register
+       slice already failed the first round, showing a word for one cycle
+       and then dropping ``te_valid`` while it waited.
    * - R18
      - The crossing of a first-column port at SS and FF. The word leaves
        its slice's output register and must reach its register slice in the

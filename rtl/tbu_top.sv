@@ -473,13 +473,21 @@ module tbu_top (
     );
 
     // TILE-ENGINE PORTS
-    // Every slice's port has a register slice beside the east pins: the
-    // outputs leave from its flops, te_ready ends at its flops, and the
-    // ready back to the slice is a register, so no tile-engine path crosses
-    // the die in one cycle.
+    // Every slice's port has a register slice in the channel west of the
+    // east column: the outputs leave from its flops, te_ready ends at its
+    // flops, and the ready back to the slice is a register.
+    // A register slice leaves reset only after its slice has, since a short
+    // core reset otherwise lets it take one word of the cut batch from the
+    // slice's output register before that register clears.
+    logic [7:0] te_skid_rst_n;
+
+    always_ff @(posedge clk) begin
+        te_skid_rst_n <= slice_rst_n & {8{core_rst_n}};
+    end
+
     tbu_te_skid u_te_skid_0 (
         .clk       (clk),
-        .rst_n     (core_rst_n),
+        .rst_n     (te_skid_rst_n[0] & core_rst_n),
         .in_valid  (slice_te_valid[0]),
         .in_ready  (slice_te_ready[0]),
         .in_data   (slice_te_data[0]),
@@ -490,7 +498,7 @@ module tbu_top (
 
     tbu_te_skid u_te_skid_1 (
         .clk       (clk),
-        .rst_n     (core_rst_n),
+        .rst_n     (te_skid_rst_n[1] & core_rst_n),
         .in_valid  (slice_te_valid[1]),
         .in_ready  (slice_te_ready[1]),
         .in_data   (slice_te_data[1]),
@@ -501,7 +509,7 @@ module tbu_top (
 
     tbu_te_skid u_te_skid_2 (
         .clk       (clk),
-        .rst_n     (core_rst_n),
+        .rst_n     (te_skid_rst_n[2] & core_rst_n),
         .in_valid  (slice_te_valid[2]),
         .in_ready  (slice_te_ready[2]),
         .in_data   (slice_te_data[2]),
@@ -512,7 +520,7 @@ module tbu_top (
 
     tbu_te_skid u_te_skid_3 (
         .clk       (clk),
-        .rst_n     (core_rst_n),
+        .rst_n     (te_skid_rst_n[3] & core_rst_n),
         .in_valid  (slice_te_valid[3]),
         .in_ready  (slice_te_ready[3]),
         .in_data   (slice_te_data[3]),
@@ -523,7 +531,7 @@ module tbu_top (
 
     tbu_te_skid u_te_skid_4 (
         .clk       (clk),
-        .rst_n     (core_rst_n),
+        .rst_n     (te_skid_rst_n[4] & core_rst_n),
         .in_valid  (slice_te_valid[4]),
         .in_ready  (slice_te_ready[4]),
         .in_data   (slice_te_data[4]),
@@ -534,7 +542,7 @@ module tbu_top (
 
     tbu_te_skid u_te_skid_5 (
         .clk       (clk),
-        .rst_n     (core_rst_n),
+        .rst_n     (te_skid_rst_n[5] & core_rst_n),
         .in_valid  (slice_te_valid[5]),
         .in_ready  (slice_te_ready[5]),
         .in_data   (slice_te_data[5]),
@@ -545,7 +553,7 @@ module tbu_top (
 
     tbu_te_skid u_te_skid_6 (
         .clk       (clk),
-        .rst_n     (core_rst_n),
+        .rst_n     (te_skid_rst_n[6] & core_rst_n),
         .in_valid  (slice_te_valid[6]),
         .in_ready  (slice_te_ready[6]),
         .in_data   (slice_te_data[6]),
@@ -556,7 +564,7 @@ module tbu_top (
 
     tbu_te_skid u_te_skid_7 (
         .clk       (clk),
-        .rst_n     (core_rst_n),
+        .rst_n     (te_skid_rst_n[7] & core_rst_n),
         .in_valid  (slice_te_valid[7]),
         .in_ready  (slice_te_ready[7]),
         .in_data   (slice_te_data[7]),

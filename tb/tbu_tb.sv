@@ -1327,6 +1327,8 @@ module tbu_tb;
         port_reset_round(PORT_STALLED, "with every word waiting and te_ready low");
         port_reset_round(PORT_RELEASED, "with every word waiting and te_ready rising");
         port_reset_round(PORT_MOVING, "with words moving and te_ready high");
+        pulse_round(1'b1, "across one clk edge");
+        pulse_round(1'b0, "between two clk edges");
 
         phase = "batch 2 after the resets at the ports";
         rewind_batch(2);
@@ -1420,8 +1422,8 @@ module tbu_tb;
     endtask
 
     // CORE RESET PULSES
-    // A pulse that no clk edge sees must still clear the ports. The run is
-    // kept out of the bench's list, which is full.
+    // A pulse that no clk edge sees must still clear the ports. The reset
+    // run ends with both rounds, and test=pulse runs them alone.
     task automatic pulse_round(input bit across_edge, input string when);
         phase = $sformatf("core reset pulse %s", when);
         fill_ports();
