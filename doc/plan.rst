@@ -430,22 +430,24 @@ The die is 184,991.04 um2 (1.041:1) and the core 184,063 um2. Channels
 come out at 11.52 to 12.00 um, since rounding down to the slice grid can
 only narrow them.
 
-The band and the channel under it hold the top's own cells. Their height
-together is ``(A x 1.35 / 0.45 + 30^2) / 421.632`` um, where ``A`` is the
-synthesized cell area, 1.35 allows for scan twins and repair, 0.45 is the
-band's utilization, and the keep-out's 900 um2 is added since no cell can
-stand there. The band is that less the 12 um channel, never under 20 um,
-and the height is rounded up to the row grid. For the netlist of run 12
-this gives 31.614 um. The first plan's estimate of about 420 by 425 um with
-a 20 um band assumed the 17,000-cell estimate of the top's logic, which
-came out at 40,397 cells at first synthesis (run 2) and 41,936 at the
-synthesis of the frozen RTL (commit ``d31ac82``).
+The band and the channel under it hold the top's own cells. The band was
+sized at the freeze from ``(A x 1.35 / 0.45 + 30^2) / 421.632`` um for both,
+where ``A`` is the synthesized cell area, 1.35 allows for scan twins and
+repair, 0.45 is the band's utilization, and the keep-out's 900 um2 is added
+since no cell can stand there. Less the 12 um channel and rounded up to the
+row grid, the netlist of run 12 gave a band of 31.614 um. The first plan's
+estimate of about 420 by 425 um with a 20 um band assumed the 17,000-cell
+estimate of the top's logic, which came out at 40,397 cells at first
+synthesis (run 2) and 41,936 at the synthesis of the frozen RTL (commit
+``d31ac82``).
 
-The outline is frozen at 421.632 x 438.75 um. One more row of band
+The outline is frozen at 421.632 x 438.75 um, since one more row of band
 (0.27 um) would take the die to 185,104.9 um2, over its goal of
-185,000 um2, so a larger netlist must fit the same band at a higher
-utilization. The utilization of the band with the released RTL has not
-been measured.
+185,000 um2. The band therefore keeps its 31.614 um, and the floorplan
+stage reports the netlist's growth as the band's utilization instead,
+``A x 1.35`` over the band and its channel less the keep-out (17,489 um2),
+and stops above 50%. The register slices on every tile-engine port took
+``A`` to 6,048.8 um2 and the band to 46.7%.
 
 The 30 x 30 um keep-out takes the north-east corner (x 391.632 to
 421.632 um, y 408.75 to 438.75 um). It lies within the east end of the
@@ -476,14 +478,42 @@ its pin. A slice's word crosses to the channel in one cycle and from the
 channel to the pin in the next, so neither path has to cross the die within
 the output budget.
 
-Crossing nets and clock tree
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Crossing nets
+~~~~~~~~~~~~~
 
-Open. The routes of the nets that cross the slices on the reserved M6
-tracks (the key buses to the south row and the tile-engine words to the
-register slices and the east pins), and the top's clock tree from the west
-clock pin to the slices and the register slices, are to be described here
-for the released layout.
+No cell can stand over a slice, so a net that crosses one can only be
+buffered in the channels. The slices obstruct M1 to M6 but for their
+reserved M6 tracks, so a run across a slice is on M7 where it runs north to
+south and on a reserved M6 track where it runs east to west. The plan is
+made by a script before global placement, from the netlist and the slice
+outlines:
+
+* Every net of at most 16 loads whose run from its driver passes over a
+  slice, on both L-shaped paths, gets a repeater in the channel in front of
+  each slice it crosses, 1.5 um off the slice edge on the driver's side and
+  level with the run. A run's far end lies over the slice being crossed, so
+  each segment is one slice and one channel long.
+* A run that ends in the band gets a second repeater where it leaves the
+  slice, so the segment ends there and the band's own wiring stays free for
+  the repairs.
+* The repeaters are held through global placement and then legalized. The
+  segments are kept from the repairs, whose buffers could only land over a
+  slice. The cells of a register slice are taken where its held flops stand,
+  and the top's other cells in the band.
+* Wider nets (the scan enable, the resets of the top's own registers) are
+  left to the repair's buffer trees in the channels.
+
+=============================================  ====================================================
+nets                                           repeaters
+=============================================  ====================================================
+key buses and valids to the south row          one each, under the band, over the column
+south row's ready and status to the band       one in the row channel and one under the band
+tile-engine words and readies, slices 0 and 4  two, in the channels east of columns 0 and 1
+tile-engine words and readies, slices 1 and 5  one, in the channel east of column 1
+tile-engine words and readies, slices 3 and 7  one, in the east margin, towards the channel west
+register slices to the east pins               one each, in the channel west of column 3
+scan chains of the north row                   one each, in the row channel or the south margin
+=============================================  ====================================================
 
 Clocks
 ~~~~~~
@@ -624,5 +654,18 @@ effects:
   registers of the register slices (-124.3 ps at SS), is not removed by
   this change.
 
-No bench, layout or sign-off run of the changed RTL is recorded in the
-runs yet.
+The top's bench passes all 16 items on the change (commit ``4798ec5``),
+with a batch of 7,902 cycles against 7,901 before.
+
+Register slice reset after the slice's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reason is a failing bench case (design review R17). A core reset whose
+``rst_n`` pulse falls and rises between two ``clk`` edges holds
+``core_rst_n`` low for two edges, so the register slices left reset before
+the slices' output registers had cleared and took one word of the cut
+batch. Each register slice is now also held in reset by its slice's
+``slice_rst_n`` registered once, so that it leaves reset with the slice's
+output register. This adds eight flops to the top. The reset run of the
+bench covers both pulses and passes with the change, and the batch stays
+at 7,902 cycles.

@@ -27,7 +27,7 @@ $(TOP)/3_pdn.odb: $(TOP)/3_pdn.stamp
 	$(TOP_ENV) $(TOP_VIEWS) $(OPENROAD) flow/top/pdn.tcl $(call logged,$(TOP)/logs/3_pdn.log)
 
 $(TOP)/4_place.stamp: $(TOP)/3_pdn.odb FORCE
-	$(call stamp,$(TOP)/3_pdn.odb $(TOP)/sync_flops.txt $(TOP_COMMON) flow/common/scan.py flow/top/place.py)
+	$(call stamp,$(TOP)/3_pdn.odb $(TOP)/sync_flops.txt $(TOP_COMMON) flow/common/scan.py flow/top/crossings.py flow/top/place.py)
 $(TOP)/4_place.odb: $(TOP)/4_place.stamp
 	$(TOP_ENV) $(TOP_VIEWS) $(OPENROAD_PYTHON) flow/top/place.py $(call logged,$(TOP)/logs/4_place.log)
 

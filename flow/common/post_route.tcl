@@ -73,6 +73,11 @@ proc split_slow_loads {buffer} {
     }
     set split [dict create]
     dict for {net pins} $loads {
+        # A segment across a slice keeps its repeaters alone.
+        if {[[sta::sta_to_db_net [get_nets $net]] isDoNotTouch]} {
+            puts "eco: $net crosses a slice and is left as it is"
+            continue
+        }
         set pins [lsort -unique $pins]
         set x 0.0
         set y 0.0

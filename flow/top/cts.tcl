@@ -56,6 +56,20 @@ while {[lindex [hierarchy_skew ss] 0] > $skew_target && $root_buffers < 6} {
     incr root_buffers
 }
 puts "clock tree: $root_buffers buffers ahead of the register tree"
+
+# Where the top's tree comes out later than the slices' registers, the
+# slice trunk is delayed at its root instead.
+set trunk_buffers 0
+while {[lindex [hierarchy_skew ss] 0] < -$skew_target && $trunk_buffers < 6} {
+    set trunk_root [get_cells clkbuf_slice_root]
+    lassign [[sta::sta_to_db_inst $trunk_root] getLocation] root_x root_y
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins clkbuf_slice_root/A] \
+        -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \
+        -buffer_name clkbuf_slice_delay_$trunk_buffers -net_name clknet_slice_delay_$trunk_buffers
+    estimate_parasitics -placement
+    incr trunk_buffers
+}
+puts "clock tree: $trunk_buffers buffers ahead of the slice trunk"
 report_hierarchy_skew 6_cts
 
 # TIMING REPAIR

@@ -64,19 +64,22 @@ south_edge = snap_up(edge, grid_y)
 width = round(snap_up(west_edge + (columns - 1) * column_pitch + slice_width + edge, grid_x), 3)
 slices_top = south_edge + (rows - 1) * row_pitch + slice_height
 
-# BAND FROM THE NETLIST
-# The band and the channel under it hold the top's own cells, grown by the
-# scan twins and repair, at the band's utilization. The keep-out takes its
-# corner out of them. The band never drops below its planned height.
+# BAND
+# The outline is frozen, so the band keeps its height and the netlist's
+# growth shows as the band's utilization: the top's own cells, grown by
+# the scan twins and repair, over the band and the channel under it, less
+# the keep-out. The stage stops where that passes the band's limit.
 cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                 for inst in block.getInsts() if not inst.getMaster().isBlock()) / um(1) ** 2
 keepout = setting("top_keepout_size")
-needed = (cell_area * setting("top_cell_growth") / setting("top_band_utilization") + keepout ** 2) / width
-band = max(setting("top_band_height"), needed - channel)
+band = setting("top_band_height")
 height = round(snap_up(slices_top + channel + band, 0.27), 3)
-if height - slices_top - channel > band + 0.27:
-    raise SystemExit("floorplan: the band came out taller than derived")
-print(f"floorplan: top cells {cell_area:.1f} um2, band {height - slices_top - channel:.2f} um")
+band_area = width * (height - slices_top) - keepout ** 2
+band_utilization = cell_area * setting("top_cell_growth") / band_area
+print(f"floorplan: top cells {cell_area:.1f} um2, band {height - slices_top - channel:.2f} um, "
+      f"{100 * band_utilization:.1f}% of the band and its channel after growth")
+if band_utilization > setting("top_band_utilization"):
+    raise SystemExit("floorplan: the top's cells outgrow the frozen band")
 print(f"floorplan: slice {slice_width:.3f} x {slice_height:.3f} um, "
       f"channels {column_pitch - slice_width:.3f} and {row_pitch - slice_height:.3f} um")
 print(f"floorplan: outline {width:.3f} x {height:.3f} um")

@@ -96,6 +96,7 @@ foreach inst [$block getInsts] {
 odb::dbLib_destroy [[ord::get_db] findLib tbu_slice_global_route]
 
 report_stage 7_groute global_routing
+report_crossings 7_groute
 report_top_cells 7_groute
 report_hierarchy_skew 7_groute
 write_db $::env(LEVEL_DIR)/7_groute.odb

@@ -5,6 +5,8 @@ import odb
 
 sys.path.insert(0, "flow/common")
 import scan  # noqa: E402
+sys.path.insert(0, "flow/top")
+import crossings  # noqa: E402
 from session import open_design  # noqa: E402
 
 level_dir = os.environ["LEVEL_DIR"]
@@ -141,6 +143,16 @@ for slice_index in [int(value) for value in setting("top_register_slices").split
             raise SystemExit(f"place: no flop {prefix}{name}")
         hold(inst, port_y(f"te_valid[{slice_index}]"))
         held.append(inst)
+    # The reset gate after the valid register
+    gate = next((iterm.getInst() for iterm in ports[f"te_valid[{slice_index}]"].getNet().getITerms()
+                 if iterm.isOutputSignal()), None)
+    if gate is None:
+        raise SystemExit(f"place: nothing drives te_valid[{slice_index}]")
+    if gate.getPlacementStatus() != "FIRM":
+        hold(gate, port_y(f"te_valid[{slice_index}]"))
+        held.append(gate)
+register_slice_cells = list(held)
+
 # The reset synchronizer that gates the tile-engine valids sits in the same
 # channel, level with the middle of the te_valid pins. Where synthesis has
 # merged it with the core's synchronizer, the merged pair is held there,
@@ -156,6 +168,16 @@ for inst in synchronizer:
     held.append(inst)
 print(f"place: {len(held)} register slice and synchronizer flops held in the channel at x "
       f"{channel_west / dbu:.1f} to {east_column / dbu:.1f} um")
+
+# REPEATERS ON NETS ACROSS THE SLICES
+# A wire over a slice can have no buffer on it, so every net that crosses
+# a slice gets a repeater in the channel in front of each slice it crosses,
+# held there and kept from the repairs. Each segment is then one slice long.
+repeater_master = design.getDb().findMaster(setting("top_repeater_cell"))
+repeaters = crossings.place_repeaters(block, repeater_master,
+                                      design.micronToDBU(float(setting("top_repeater_gap"))), core.yMax(),
+                                      register_slice_cells)
+print(f"place: {len(repeaters)} repeaters on nets across the slices")
 
 # CHANNELS KEPT FOR REPEATERS
 # Partial blockages keep the band's logic out of the channels between the
@@ -179,7 +201,7 @@ for blockage in channel_blockages:
 tcl(f"global_placement -density {setting('top_place_density')} -timing_driven -routability_driven")
 for blockage in channel_blockages:
     odb.dbBlockage_destroy(blockage)
-for inst in held:
+for inst in held + repeaters:
     inst.setPlacementStatus("PLACED")
 
 # SCAN STITCH
@@ -191,10 +213,15 @@ for chain in chains:
     print(f"scan: chain {chain['chain']} on {chain['clock']}, {chain['length']} flops")
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
+# The segments to the east pins take their port buffers too.
+crossings.keep_segments(repeaters, False)
 tcl("buffer_ports")
+crossings.keep_segments(repeaters, True)
 tcl("repair_design")
 
 tcl("report_stage 4_place")
 tcl("source flow/top/report.tcl")
+tcl("estimate_parasitics -placement")
+tcl("report_crossings 4_place")
 tcl("report_top_cells 4_place")
 design.writeDb(f"{level_dir}/4_place.odb")

@@ -90,3 +90,44 @@ proc report_hierarchy_skew {stage} {
     }
     close $report
 }
+
+# CROSSING SEGMENTS
+# The repeaters in front of the slices and the segment that each drives
+# over a slice: its length and the slowest slew at its far end, with the
+# stage's parasitics at the session's corner.
+proc report_crossings {stage} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set worst_slew 0.0
+    set worst_pin ""
+    set longest 0.0
+    set segments 0
+    foreach inst [$block getInsts] {
+        if {![string match cross_* [$inst getName]] || [string match *_exit [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        set box [$net getTermBBox]
+        set length [expr {double([$box dx] + [$box dy]) / $dbu}]
+        set longest [expr {max($longest, $length)}]
+        foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst_slew} {
+                set worst_slew $slew
+                set worst_pin [get_full_name $pin]
+            }
+        }
+        incr segments
+    }
+    set report [open $::env(LEVEL_DIR)/reports/$stage.rpt a]
+    puts $report [format "\ncrossing segments %d, longest %.1f um, worst far-end slew %.1f ps at %s" \
+        $segments $longest $worst_slew $worst_pin]
+    close $report
+    puts [format "crossings: %d segments, longest %.1f um, worst far-end slew %.1f ps at %s" \
+        $segments $longest $worst_slew $worst_pin]
+    if {$worst_pin ne ""} {
+        report_checks -through [get_pins $worst_pin] -fields {slew cap} -digits 1 \
+            > $::env(LEVEL_DIR)/reports/${stage}_crossing.rpt
+    }
+    return $worst_pin
+}

@@ -2,9 +2,9 @@
 set top_slice_master    tbu_slice
 set top_slice_columns   4
 set top_slice_rows      2
-set top_band_height     20.0     ;# least height of the top logic band
+set top_band_height     31.614   ;# top logic band, frozen with the outline
 set top_cell_growth     1.35     ;# scan twins and repair over the synthesized area
-set top_band_utilization 0.45    ;# cells over the band and the channel under it
+set top_band_utilization 0.50    ;# most cell area over the band and the channel under it
 set top_channel_width   12.0     ;# largest gap between slices, and band to slices
 set top_edge_margin     3.0      ;# west, east and south, for the port buffers
 set top_core_margin     0.54     ;# keeps the outer rails inside the die
@@ -44,8 +44,10 @@ set top_channel_density 20       ;# percent, logic kept out of the slice channel
 set top_scan_chains     9        ;# eight on clk, the last on ring_clk
 set top_scan_first      48
 set top_max_chain       1000
-set top_register_slices {0 1 4 5}  ;# slices whose tile-engine ports have a register slice
+set top_register_slices {0 1 2 3 4 5 6 7}  ;# slices whose tile-engine ports have a register slice
 set top_register_pitch  28       ;# sites from one held register to the next, padding included
+set top_repeater_cell   BUFx6f_ASAP7_75t_L
+set top_repeater_gap    1.5      ;# from a slice edge to the repeaters in front of it
 
 # ROUTING
 set top_min_layer       M2
