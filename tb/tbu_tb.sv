@@ -681,14 +681,18 @@ module tbu_tb;
         ring_in_data  = valid ? data : draw[7:0];
     endtask
 
+    // The bytes go out in a loop, so that ring_byte is copied into the frame
+    // once rather than four times (tasks are inlined at every call).
     task automatic ring_frame(input logic [7:0] header, input logic [7:0] address, input logic [7:0] data);
-        ring_byte(1'b1, header);
-        ring_byte(1'b1, address);
-        ring_byte(1'b1, data);
-        if (header == WRITE_REQUEST && address == ADDR_CTRL && data[0]) begin
-            note_apply();
+        logic [7:0] bytes [4];
+
+        bytes = '{header, address, data, 8'h00};
+        for (int i = 0; i < 4; i++) begin
+            if (i == 3 && header == WRITE_REQUEST && address == ADDR_CTRL && data[0]) begin
+                note_apply();
+            end
+            ring_byte(i < 3, bytes[i]);
         end
-        ring_byte(1'b0, 8'h00);
         ring_sent_cycle = ring_cycle;
     endtask
 
@@ -749,12 +753,76 @@ module tbu_tb;
         ring_quiet($sformatf("nothing, after %s", what));
     endtask
 
-    task automatic ring_write(input logic [7:0] address, input logic [7:0] data);
+    // REGISTER ACCESS
+    // Reads and writes run their frames and checks in the one process below,
+    // because tasks are inlined at every call and the frame and response code
+    // would otherwise be compiled into some 400 places. The caller takes the
+    // ring lock, and the process gives it back at the point of the exchange
+    // where a caller would.
+    bit          access_write    = 1'b0;
+    logic [7:0]  access_address  = '0;
+    logic [7:0]  access_data     = '0;
+    logic [7:0]  access_expected = '0;
+    logic [7:0]  access_mask     = '0;
+    string       access_what     = "";
+    logic [7:0]  access_value    = '0;
+    int          access_requests = 0;
+    int          access_done     = 0;
+    event        access_finished;
+
+    initial begin
+        logic [23:0] frame;
+        bit          got;
+
+        forever begin
+            wait (access_requests != access_done);
+            if (access_write) begin
+                ring_quiet("a write");
+                ring_frame(WRITE_REQUEST, access_address, access_data);
+                ring_expect({WRITE_RESPONSE, access_address, access_data},
+                            $sformatf("the write of %02h to %02h", access_data, access_address));
+                ring_unlock();
+            end else begin
+                ring_quiet("a read");
+                ring_frame(READ_REQUEST, access_address, access_data);
+                ring_receive(frame, got, 1'b1);
+                ring_unlock();
+                access_value = frame[7:0];
+                if (!got) begin
+                    fail($sformatf("ring: no response to the read of %02h", access_address));
+                end else if (frame[23:8] !== {READ_RESPONSE, access_address}) begin
+                    fail($sformatf("ring: the read of %02h gave the frame %06h", access_address, frame));
+                end
+                if ((access_value & access_mask) !== (access_expected & access_mask)) begin
+                    fail($sformatf("ring: %s reads %02h, expected %02h under mask %02h",
+                                   access_what, access_value, access_expected, access_mask));
+                end
+            end
+            access_done++;
+            -> access_finished;
+        end
+    end
+
+    task automatic ring_access(input bit write, input logic [7:0] address, input logic [7:0] data,
+                               input logic [7:0] expected, input logic [7:0] mask, input string what);
+        int ticket;
+
         ring_lock();
-        ring_quiet("a write");
-        ring_frame(WRITE_REQUEST, address, data);
-        ring_expect({WRITE_RESPONSE, address, data}, $sformatf("the write of %02h to %02h", data, address));
-        ring_unlock();
+        access_write    = write;
+        access_address  = address;
+        access_data     = data;
+        access_expected = expected;
+        access_mask     = mask;
+        access_what     = what;
+        access_requests++;
+        ticket = access_requests;
+        while (access_done < ticket) begin
+            @(access_finished);
+        end
+    endtask
+
+    task automatic ring_write(input logic [7:0] address, input logic [7:0] data);
+        ring_access(1'b1, address, data, 8'h00, 8'h00, "");
         if (address == ADDR_TILES_X) begin
             shadow_tiles_x = data;
         end else if (address == ADDR_TILES_Y) begin
@@ -763,31 +831,18 @@ module tbu_tb;
     endtask
 
     task automatic ring_read(input logic [7:0] address, output logic [7:0] data);
-        logic [23:0] frame;
         logic [31:0] draw;
-        bit          got;
 
         draw = next_random(ring_random);
-        ring_lock();
-        ring_quiet("a read");
-        ring_frame(READ_REQUEST, address, draw[7:0]);
-        ring_receive(frame, got, 1'b1);
-        ring_unlock();
-        data = frame[7:0];
-        if (!got) begin
-            fail($sformatf("ring: no response to the read of %02h", address));
-        end else if (frame[23:8] !== {READ_RESPONSE, address}) begin
-            fail($sformatf("ring: the read of %02h gave the frame %06h", address, frame));
-        end
+        ring_access(1'b0, address, draw[7:0], 8'h00, 8'h00, "");
+        data = access_value;
     endtask
 
     task automatic ring_check(input logic [7:0] address, input logic [7:0] expected, input logic [7:0] mask, input string what);
-        logic [7:0] value;
+        logic [31:0] draw;
 
-        ring_read(address, value);
-        if ((value & mask) !== (expected & mask)) begin
-            fail($sformatf("ring: %s reads %02h, expected %02h under mask %02h", what, value, expected, mask));
-        end
+        draw = next_random(ring_random);
+        ring_access(1'b0, address, draw[7:0], expected, mask, what);
     endtask
 
     // Mask of STATUS bits whose value the bench knows when the core is idle
@@ -1818,19 +1873,40 @@ module tbu_tb;
         @(negedge clk);
         rst_n = 1'b1;
 
+        // Each test runs in a fork branch, which is compiled as a function of
+        // its own. Tasks are inlined at every call, and one body that held
+        // every test took most of the bench's build time. The branch starts
+        // at once, in the same evaluation as the release of rst_n, so the
+        // test's first steps keep their order against the te_ready process.
         case (test_name)
-            "reset":   run_reset_test();
-            "ring":    run_ring_test();
-            "backlog": run_backlog_test();
-            "handoff": run_handoff_test();
-            "reload":  run_reload_test();
-            "pulse":   run_pulse_test();
-            "config": begin
-                ring_register_checks();
-                ring_protocol_checks();
-                run_batches(1, 1'b1, 1'b1);
-            end
-            default:  run_batches(1, 1'b0, 1'b0);
+            "reset": fork
+                run_reset_test();
+            join
+            "ring": fork
+                run_ring_test();
+            join
+            "backlog": fork
+                run_backlog_test();
+            join
+            "handoff": fork
+                run_handoff_test();
+            join
+            "reload": fork
+                run_reload_test();
+            join
+            "pulse": fork
+                run_pulse_test();
+            join
+            "config": fork
+                begin
+                    ring_register_checks();
+                    ring_protocol_checks();
+                    run_batches(1, 1'b1, 1'b1);
+                end
+            join
+            default: fork
+                run_batches(1, 1'b0, 1'b0);
+            join
         endcase
         ring_quiet("the end of the run");
         finish_run();
