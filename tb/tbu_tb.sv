@@ -9,6 +9,7 @@ module tbu_tb;
     localparam int     STALL_CYCLES        = 20000;    // no transfer of any kind, plus one cycle a tile
     localparam longint RUN_CYCLES          = 400000;
     localparam int     MAX_ERRORS          = 10;
+    localparam int     FAIL_GRACE_CYCLES   = 1000;     // a failed run ends this long after its first error
     localparam int     BATCH_CYCLES_BOUND  = 8500;
     localparam int     SORT_CYCLES_BOUND   = 2810;     // proj_last to proj_ready, workload batches
     localparam int     LAST_READY_LOW      = 8;        // proj_ready low after proj_last
@@ -116,6 +117,7 @@ module tbu_tb;
     string  case_folder;
     int     seed          = 1;
     int     error_count   = 0;
+    longint first_error   = 0;
     bit     finished      = 1'b0;
     bit     monitor_on    = 1'b0;
     longint cycle         = 0;
@@ -228,6 +230,9 @@ module tbu_tb;
             return;
         end
         error_count++;
+        if (error_count == 1) begin
+            first_error = cycle;
+        end
         $display("BENCH FAIL: cycle %0d, %s: %s", cycle, phase, message);
         if (error_count >= MAX_ERRORS) begin
             finished = 1'b1;
@@ -395,6 +400,13 @@ module tbu_tb;
 
         cycle    = cycle + 1;
         progress = 1'b0;
+
+        // A failed run stops soon after its first error, rather than at its
+        // watchdog or the mutant check's time-out. That check repeats the
+        // bench for every mutant, and most mutants fail early.
+        if (error_count != 0 && cycle - first_error >= FAIL_GRACE_CYCLES) begin
+            finish_run();
+        end
         if (monitor_on) begin
 
             // Reset rules at the ports
