@@ -65,7 +65,7 @@ endmodule
 VERILOG
 
 # BUILD
-if ! verilator --binary --timing --timescale 1ns/1ps -j 3 \
+if ! verilator --binary --timing --timescale 1ns/1ps -j "${JOBS:-3}" \
         -Wno-fatal -Wno-lint -Wno-style \
         --Mdir "$out/obj" --top-module tbu_tb -o handoff \
         -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \

@@ -37,7 +37,7 @@ endmodule
 EOF
 
 # BUILD
-if ! verilator --binary --timing --timescale 1ns/1ps -j 3 \
+if ! verilator --binary --timing --timescale 1ns/1ps -j "${JOBS:-3}" \
         -Wno-fatal -Wno-lint -Wno-style \
         --Mdir "$out/obj" --top-module latency_tb -o latency \
         -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
