@@ -157,7 +157,10 @@ Power-up
 #. Hold ``rst_n`` low for at least four rising edges of ``clk``. The reset
    passes three registers on its way to the slices' flops, which reset on
    the fourth edge. The bench holds it for about 40 cycles at power-up and
-   for at least 20 in its reset tests. Shorter pulses were not simulated.
+   for at least 20 in most of its reset tests. A later core reset may be a
+   shorter pulse: the reset run also takes one across a single ``clk`` edge
+   and one between two edges, and no word from before the reset reaches a
+   tile engine after either.
 #. Release ``rst_n`` at any time. The core leaves reset three ``clk`` edges
    after the synchronizer takes the release, and the slices two edges after
    the core.

@@ -523,6 +523,32 @@ pin. Clock trunks route on M6-M7 in the top and on M5-M6 in the slices.
 Skew across the hierarchy is at most 100 ps. ``ring_clk`` clocks only the
 ring node.
 
+The slices' pins are fed by a trunk of their own, an H-tree from the clock
+port with a tap over each pair of pins and a leaf buffer over each pin,
+since each slice clocks its registers its own insertion after its pin. The
+top's registers get the tree builder's tree. After the tree, whichever of
+the two comes out earlier is delayed at its root, a buffer at a time,
+until the slices' mean register arrival is within 15 ps of the top's at
+SS.
+
+The 100 ps must hold the following parts, each taken at its worst corner.
+The measured column shows where the design stands and which part is open.
+
+================================================  ========  ===================================
+part                                              budget    measured
+================================================  ========  ===================================
+slice's own tree, register to register            50 ps     54 ps (run 14)
+alignment of the slices' mean to the top's mean   15 ps     -14.9 ps SS, +3.8 ps FF (run 21, tree)
+top's own tree, register to register              25 ps     not measured on run 21; 88 ps from
+                                                            the mean at the port registers (run 20)
+routing after the tree (trunk and leaves)         10 ps     40 ps between the slice rows (run 20)
+================================================  ========  ===================================
+
+OCV is not in this sum: flat timing applies the 5% derates of sign-off to
+both levels, and the skew it reports is of the arrivals themselves. Run
+20 read 142 ps at SS, so the top's own tree and its routed trunk are the
+parts to close.
+
 Scan
 ~~~~
 

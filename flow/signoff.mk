@@ -26,10 +26,14 @@ check-targets-final: $(SLICE)/6_final.odb $(TOP)/6_final.odb
 	$(OPENROAD_PYTHON) flow/check_targets.py $(SLICE)/6_final.odb flow/slice/settings.tcl
 	$(OPENROAD_PYTHON) flow/check_targets.py $(TOP)/6_final.odb flow/top/settings.tcl
 
+# The release run takes a fixed thread count, so that its layouts repeat.
+SIGNOFF_THREADS := 8
+
 signoff:
 	@failed=""; \
 	for target in signoff-slice signoff-top handoff check-targets-final checks; do \
-	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target XPROP_SOURCE=final || failed="$$failed $$target"; \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target XPROP_SOURCE=final \
+	        THREADS=$(SIGNOFF_THREADS) || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
