@@ -162,6 +162,23 @@ def union_area(rects):
     return area
 
 
+def outside_of(rect, cut):
+    """The parts of rect that lie outside cut."""
+    if not overlap(rect, cut):
+        return [rect]
+    pieces = []
+    if rect[1] < cut[1]:
+        pieces.append((rect[0], rect[1], rect[2], cut[1]))
+    if rect[3] > cut[3]:
+        pieces.append((rect[0], cut[3], rect[2], rect[3]))
+    low, high = max(rect[1], cut[1]), min(rect[3], cut[3])
+    if rect[0] < cut[0]:
+        pieces.append((rect[0], low, cut[0], high))
+    if rect[2] > cut[2]:
+        pieces.append((cut[2], low, rect[2], high))
+    return pieces
+
+
 def clip(rect, die):
     return (max(rect[0], die[0]), max(rect[1], die[1]), min(rect[2], die[2]), min(rect[3], die[3]))
 
@@ -280,6 +297,10 @@ def check_level(level, lef_path, db_path, rule):
     report(not wrong, f"{level} pins on their edges: {detail}")
 
     # OPEN TRACKS OF THE ABSTRACT
+    # Inside the keep-out the reserved tracks are obstructed too, since
+    # nothing may be routed there below M8.
+    keepout = round(KEEPOUT_UM[level] * units)
+    keepout_rect = (die[2] - keepout, die[3] - keepout, die[2], die[3]) if keepout else None
     layer = tech.findLayer(rule["layer"])
     grid = block.findTrackGrid(layer)
     if grid is None:
@@ -295,11 +316,14 @@ def check_level(level, lef_path, db_path, rule):
         obstructions.setdefault(name, []).append(rect_units(rect, f"OBS on {name}"))
     closed = set()
     for rect in obstructions.get(rule["layer"], []):
+        if keepout_rect and clip(rect, keepout_rect) == rect:
+            continue
         closed.update(tracks_hit(tracks, rect[across[0]], rect[across[1]], reach))
     opened = [track for track in tracks if track not in closed]
     extra = sorted(set(opened) - set(reserved))
     shut = sorted(set(reserved) - set(opened))
-    detail = (f"{len(opened)} of {len(tracks)} {rule['layer']} tracks open over the whole outline, "
+    detail = (f"{len(opened)} of {len(tracks)} {rule['layer']} tracks open over the whole outline"
+              + (" but the keep-out" if keepout_rect else "") + ", "
               f"{len(reserved)} reserved (every {rule['period']}th from the first)")
     if extra:
         detail += f"; {len(extra)} open but not reserved, first at {um(extra[0])}"
@@ -308,17 +332,17 @@ def check_level(level, lef_path, db_path, rule):
     report(not extra and not shut, f"{level} open {rule['layer']} tracks: {detail}")
 
     # OBSTRUCTIONS
-    keepout = round(KEEPOUT_UM[level] * units)
-    keepout_rect = (die[2] - keepout, die[3] - keepout, die[2], die[3]) if keepout else None
     top_layer = TOP_ROUTING_LAYER[level]
     problems = []
     for number in range(1, top_layer + 1):
         name = f"M{number}"
-        holes = [keepout_rect] if keepout_rect else []
+        holes = []
         if name == rule["layer"]:
             holes += [(track - reach, die[1], track + reach, die[3]) if vertical else
                       (die[0], track - reach, die[2], track + reach) for track in reserved]
         holes = [clip(hole, die) for hole in holes]
+        if keepout_rect:
+            holes = [piece for hole in holes for piece in outside_of(hole, keepout_rect)]
         rects = obstructions.get(name, [])
         outside = [rect for rect in rects if clip(rect, die) != rect]
         in_hole = [rect for rect in rects if any(overlap(rect, hole) for hole in holes)]
@@ -330,23 +354,24 @@ def check_level(level, lef_path, db_path, rule):
         elif in_hole:
             problems.append(f"{name} obstruction over an open area at ({um(in_hole[0][0])}, {um(in_hole[0][1])})")
         elif missing:
-            problems.append(f"{name} leaves {missing / units / units:.3f} um2 open beyond the reserved tracks"
-                            + (" and the keep-out" if keepout_rect else ""))
+            problems.append(f"{name} leaves {missing / units / units:.3f} um2 open beyond the reserved tracks")
     free = [f"M{number}" for number in range(top_layer + 1, 10)] + [f"V{number}" for number in range(top_layer, 9)]
     above = sorted({name for name in obstructions if name in free})
     if above:
         problems.append(f"obstructions on {', '.join(above)}")
     detail = (f"M1-M{top_layer} obstructed over the outline except the open {rule['layer']} tracks"
-              + (" and the keep-out" if keepout_rect else "") + f", {free[0]}-M9 free")
+              + (" outside the keep-out" if keepout_rect else "") + f", {free[0]}-M9 free")
     report(not problems, f"{level} obstructions: {'; '.join(problems) or detail}")
 
     # KEEP-OUT
     # The database blocks the keep-out for the level's own cells and wires
-    # on M1-M7. The abstract leaves it open below M8, so that the SoC can
-    # place and wire its monitor there.
+    # on M1-M7, and the abstract obstructs it on the same layers, so that
+    # the SoC routes nothing there either.
     if keepout_rect:
-        inside = [f"{name} obstruction" for name, rects in obstructions.items() if name not in POWER_LAYERS
-                  for rect in rects if overlap(rect, keepout_rect)]
+        open_layers = [f"M{number}" for number in range(1, 8)
+                       if union_area([clip(rect, keepout_rect) for rect in obstructions.get(f"M{number}", [])
+                                      if overlap(rect, keepout_rect)]) < keepout * keepout]
+        inside = [f"{name} left open" for name in open_layers]
         inside += [f"pin {name} on {layer}" for name, pin in macro.pins.items() for layer, rect in pin["rects"]
                    if layer not in POWER_LAYERS and overlap(rect_units(rect, f"pin {name}"), keepout_rect)]
         area = (keepout_rect[0] + x0, keepout_rect[1] + y0, keepout_rect[2] + x0, keepout_rect[3] + y0)
@@ -359,7 +384,7 @@ def check_level(level, lef_path, db_path, rule):
                           and obstruction.getBBox().getTechLayer().getName() == f"M{number}"
                           and covered(obstruction.getBBox()) for obstruction in block.getObstructions())]
         placement = any(not blockage.isSoft() and covered(blockage.getBBox()) for blockage in block.getBlockages())
-        problems = [f"the abstract holds {len(inside)} shapes there, first {inside[0]}"] if inside else []
+        problems = [f"the abstract has {len(inside)} faults there, first {inside[0]}"] if inside else []
         if len(blocked) < 7:
             problems.append(f"the database blocks only {', '.join(blocked) or 'no layer'} of M1-M7")
         if not placement:
@@ -367,7 +392,7 @@ def check_level(level, lef_path, db_path, rule):
         report(not problems, f"{level} keep-out: {KEEPOUT_UM[level]:.0f} x {KEEPOUT_UM[level]:.0f} um at the "
                "north-east corner: " + ("; ".join(problems) if problems else
                                         "blocked on placement and M1-M7 in the database, "
-                                        "no obstruction or pin below M8 in the abstract"))
+                                        "obstructed on M1-M7 and free of pins below M8 in the abstract"))
 
     # OPEN TRACKS AGAINST THE DATABASE
     routed = any(net.getWire() is not None for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND"))

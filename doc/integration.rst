@@ -276,25 +276,33 @@ Chains stay within one level and one clock, so there is no lockup latch.
 Abstract
 --------
 
-The LEF abstract obstructs M1 to M6 over the whole outline except the
-keep-out, and M7 except the reserved tracks and the keep-out.
+The LEF abstract obstructs M1 to M6 over the whole outline, and M7 except
+the reserved tracks outside the keep-out. M8 and M9 are not obstructed.
 
 * Every fourth M7 track, from the first (x = 0.016 + 0.256 n um from the
   origin), is open over the whole height of the outline for the SoC's
-  routing. Run 12's abstract opened 1,647 of them. The obstruction strips
-  between them stop one M7 spacing short of each open track.
+  routing, but for the 30 um where it passes through the keep-out. The
+  abstract opens 1,647 of them. The obstruction strips between them stop
+  one M7 spacing short of each open track.
 * The M7 strips carry a design rule width of 0.032 um, the minimum width,
   which every M7 shape in the top has. The SoC's router should then keep
   only the minimum spacing to them, not the wide-metal spacing.
 * No signal shape of the top lies on a reserved M7 track (project's DFM
   check, run 20).
 * The keep-out is 30 x 30 um at the north-east corner (x 391.632 to
-  421.632 um, y 408.75 to 438.75 um). The block keeps its cells and its M1
-  to M7 wire out of it by placement and routing blockages, and the abstract
-  leaves it open on those layers for the SoC's thermal and process monitor.
-  The project's target check holds it free of cells, rows, pins and M1 to M7
-  wire, but its result on the routed top is not in the run records.
+  421.632 um, y 408.75 to 438.75 um). It holds no cells and no routing on
+  M1 to M7, the block's or the SoC's: the block keeps its own out by
+  placement and routing blockages, and the abstract obstructs it on those
+  layers, so that the SoC's router keeps out too. The project's target
+  check holds it free of cells, rows, pins and M1 to M7 wire, but its
+  result on the routed top is not in the run records.
 * M8 and M9 carry the block's supplies only and are not open to signals.
+  The M8 straps are given as shapes of the supply pins.
+* The project's abstract check (``make check-abstract``) holds the
+  abstract to these rules and to the database: pins on their edges,
+  exactly the reserved tracks open, every open track free of the block's
+  own wires. It passed on an abstract written from run 21's placed top;
+  the abstract of a routed top was not checked.
 
 Power
 -----

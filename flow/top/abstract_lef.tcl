@@ -1,10 +1,12 @@
-# Every layer up to M7 is obstructed whole, except the north-east keep-out
-# and the reserved M7 tracks, which are opened with their spacing for the
-# SoC's own routing. M8 and M9 carry the supply pins alone. Every M7 shape in
-# the top has the layer's minimum width (supply straps, signal wires, and
-# clock wires whose rule widens only their spacing), so the M7 strips carry
-# that width as their design rule width (flow/common/abstract_width.tcl);
-# the stage stops if a wider M7 shape or rule is found.
+# Every layer that the top uses is obstructed whole, except the reserved M7
+# tracks, which are opened with their spacing for the SoC's own routing.
+# The north-east keep-out stays obstructed on M1-M7, the reserved tracks
+# through it too, since nothing may be routed there on those layers. Every
+# M7 shape in the top has the layer's minimum width (supply straps, signal
+# wires, and clock wires whose rule widens only their spacing), so the M7
+# strips carry that width as their design rule width
+# (flow/common/abstract_width.tcl); the stage stops if a wider M7 shape or
+# rule is found.
 write_abstract_lef -bloat_occupied_layers $views/tbu_top_whole.lef
 
 set block [ord::get_db_block]
@@ -24,8 +26,8 @@ proc rect {x1 y1 x2 y2} {
         [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
 }
 
-# Reserved tracks run the whole height, so the keep-out's obstructions on
-# M7, which are shorter, are left out here.
+# Reserved tracks run the whole height, so the keep-out's own obstructions
+# on M7, which are shorter, are left out here.
 set reserved {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -37,7 +39,7 @@ if {![llength $reserved]} {
     error "abstract: no reserved M7 tracks in the database"
 }
 
-# M7 between the reserved tracks, shortened where it meets the keep-out
+# M7 between the reserved tracks, and the keep-out over them
 set m7_rects {}
 set west [$die xMin]
 lappend reserved [list [expr {[$die xMax] + $spacing}] [$die xMax]]
@@ -45,21 +47,14 @@ foreach track [lsort -integer -index 0 $reserved] {
     lassign $track low high
     set east [expr {$low - $spacing}]
     if {$east > $west} {
-        if {$east <= $keepout_x} {
-            lappend m7_rects [rect $west [$die yMin] $east [$die yMax]]
-        } elseif {$west >= $keepout_x} {
-            lappend m7_rects [rect $west [$die yMin] $east $keepout_y]
-        } else {
-            lappend m7_rects [rect $west [$die yMin] $keepout_x [$die yMax]]
-            lappend m7_rects [rect $keepout_x [$die yMin] $east $keepout_y]
-        }
+        lappend m7_rects [rect $west [$die yMin] $east [$die yMax]]
     }
     set west [expr {$high + $spacing}]
 }
+lappend m7_rects [rect $keepout_x $keepout_y [$die xMax] [$die yMax]]
 
-# Lower layers: the whole outline but the keep-out
-set lower_rects [list [rect [$die xMin] [$die yMin] [$die xMax] $keepout_y] \
-    [rect [$die xMin] $keepout_y $keepout_x [$die yMax]]]
+# Lower layers: the whole outline, the keep-out with it
+set lower_rects [list [rect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
 
 set whole [open $views/tbu_top_whole.lef]
 set text [read $whole]
@@ -104,4 +99,4 @@ foreach layer {M8 M9} {
 set lef [open $views/tbu_top.lef w]
 puts -nonewline $lef $text
 close $lef
-puts "abstract: [expr {[llength $reserved] - 1}] reserved M7 tracks, the keep-out, M8 and M9 left open"
+puts "abstract: [expr {[llength $reserved] - 1}] reserved M7 tracks, M8 and M9 left open, the keep-out obstructed on M1-M7"

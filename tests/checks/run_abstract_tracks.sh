@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # The check must fail on abstracts with a reserved track closed, an ordinary
 # track opened, a pin moved off its edge, an obstruction above the routing
-# layers or in the keep-out, and on a database with a wire on a reserved track.
+# layers or the keep-out opened, and on a database with a wire on a reserved
+# track.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -78,10 +79,10 @@ end = text.index("\n  END\n", obs)
 write("above", text[:end] + f"\n    LAYER {above} ;\n     RECT  1.000 1.000 2.000 2.000 ;" + text[end:],
       f"obstruction on {above}")
 
-# An obstruction inside the keep-out of the top
+# The keep-out of the top opened on M7
 if level == "tbu_top":
-    write("keepout", text[:end] + f"\n    LAYER M3 ;\n     RECT  {width - 10:.3f} {height - 10:.3f} "
-          f"{width - 5:.3f} {height - 5:.3f} ;" + text[end:], "M3 obstruction inside the keep-out")
+    keepout = f"     RECT  {width - 30:.3f} {height - 30:.3f} {width:.3f} {height:.3f} ;\n"
+    write("keepout", text.replace(keepout, "", 1), "M7 obstruction over the keep-out removed")
 EOF
 spoil_status=$?
 cat $work/spoil.log
@@ -164,8 +165,8 @@ expect "an obstruction above the routing layers fails" \
 
 if [ $level = tbu_top ]; then
     run keepout $work/keepout.lef "$database"
-    expect "an obstruction in the keep-out fails" \
-        "[ \$(cat $work/keepout.status) -ne 0 ] && grep -q '^FAIL $level keep-out: .*the abstract holds 1 shapes' $work/keepout.log"
+    expect "a keep-out left open fails" \
+        "[ \$(cat $work/keepout.status) -ne 0 ] && grep -q '^FAIL $level keep-out: .*first M7 left open' $work/keepout.log"
 fi
 
 run wire "$lef" $work/spoiled.odb
