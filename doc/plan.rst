@@ -515,6 +515,17 @@ register slices to the east pins               one each, in the channel west of 
 scan chains of the north row                   one each, in the row channel or the south margin
 =============================================  ====================================================
 
+The worst segment is a slice height and a channel, 204.5 um, driven by a
+``BUFx6f``. On M7 its wire is about 2.6 kOhm and 30 fF, so its far end sees
+about 40 ps of wire delay and well under the 320 ps slew limit at SS; the
+placement estimate, which takes every wire at the average of M2 to M7,
+gives 296.7 ps of slew for it (run 21). On run 21's global routes every
+segment that the router put on M6 or M7 met the slew limit. The 280
+horizontal segments of the tile-engine band over the east column and
+over slices 2 and 6 did not: the router took them round the slices on M2
+and M3, up to 1.4 ns of slew, and that is open (run record "Top with
+register slices on every port and repeaters on the crossing nets").
+
 Clocks
 ~~~~~~
 

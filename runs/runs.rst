@@ -240,3 +240,26 @@ was not reached.
      - 4,254
      - 7,985
      - Top route: abstracts with a design rule width, and a post-route repair stage
+   * - 21
+     - ``05ecd26``
+     - top
+     - floorplan to global route with register slices on every port and repeaters on the crossing nets (the stage's own estimate; -159.3 ps and -106.7 ps before its hold repair and second global route)
+     - -663.6
+     - -82,723
+     - -66.1 (SS)
+     - 0
+     - --
+     - 8,303
+     - Top with register slices on every port and repeaters on the crossing nets
+   * - 22
+     - ``a414d6a``
+     - slice
+     - rebuilt from the run 15 scripts to GDS and views on this machine; whole sign-off run at ``7aaccf9``: SIGNOFF PASS
+     - +16.6
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 4,015
+     - Top with register slices on every port and repeaters on the crossing nets
+

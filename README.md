@@ -11,134 +11,119 @@ drains them in tile order to one rasterizer tile engine. Configuration uses
 an 8-bit daisy-chained ring on its own clock. The block is built in ASAP7 at
 1.1 GHz, with its own OpenROAD stages under make.
 
-![Routed slice](runs/tbu_slice_routed.png)
+![Routed top](runs/tbu_top_routed.png)
 
-The picture is the routed slice (run 14 of the runs table; run 15 was
-routed again from the power grid with spaced supply cuts): the eight SRAMs
-in two columns with their pins facing the logic between them, clock trunks
-drawn over the cells. The routed top of run 20, which still has router
-markers, is in `runs/tbu_top_routed.png`, the top after global route in
-`runs/tbu_top_global_route.png` and the placed top in
-`runs/tbu_top_placed.png`.
+The routed top of run 20 (commit `b9c7682`): the eight slices in blue, the
+top's logic band along the north edge, the register slices in the channel
+west of the east column and the keep-out in pink. It still has router
+markers and is not signed off. The routed slice is in
+`runs/tbu_slice_routed.png`, and the top of run 21 after its clock tree,
+with the register slices of all eight ports and the repeaters of the
+crossing nets, in `runs/tbu_top_cts.png`.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.rst` (run number and
-commit) and from the sign-off command's reports of the whole runs of the
-slice (run 16) and the top (run 18, on the run 17 layout), and of the
-top's runs 19 and 20, which left DRC and the RTL checks out (run 19 the
-bench too).
-Timing is at SS (0.63 V, 100 C) with 5% OCV and the 27 ps setup
-uncertainty, hold at FF. Figures of the top rest on the slice's abstract
-and on the SRAM's typical-only view, so they are estimates.
+Each figure names its run (`runs/runs.rst`) and commit. Timing is at SS
+(0.63 V, 100 C) with 5% OCV and the 27 ps setup uncertainty, hold at FF.
+Figures of the top rest on the slice's abstract and on the SRAM's
+typical-only view, so they are estimates.
 
-| target | specification | measured | run |
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS | 1.1 GHz | slice: setup +16.1 ps, hold +2.1 ps at FF (sign-off); top, routed with markers and repaired after routing: setup -124.3 ps, tile-engine outputs -165.6 ps, hold -6.2 ps at SS and -19.0 ps at FF (sign-off, miss; run 19 before the repair stage: -190.2, -149.0, -39.3 and -39.1 ps) | 16, 20 |
-| batch of 8,192 evenly spread pairs | at most 8,500 cycles | 7,901 (sign-off's `bench_batch_cycles`) | 14 |
+| core clock at SS | 1.1 GHz | slice: setup +16.6 ps, hold +2.5 ps at FF (sign-off, SIGNOFF PASS); top, routed with markers and repaired after routing: setup -124.3 ps, tile-engine outputs -165.6 ps, hold -19.0 ps at FF (sign-off, miss); top of run 21 on global routes: setup -663.6 ps and hold -66.1 ps at the end of the global-route stage (-159.3 and -106.7 ps before its hold repair and second global route), set by tile-engine segments that the global router took round the east slices (not routed in detail) | 22, `a414d6a` (sign-off at `7aaccf9`); 20, `b9c7682`; 21, `05ecd26` |
+| batch of 8,192 evenly spread pairs | at most 8,500 cycles | 7,902 (sign-off's `bench_batch_cycles`; 7,901 before the register slices on every port) | bench, `7aaccf9` |
 | latency, accepted Gaussian to first pair in a slice SRAM | at most 16 cycles | 15 for every Gaussian of the latency test, including means off each edge and corner | latency test, `ae0962b` |
-| slice size | about 25,000 cells | 23,488 at synthesis, 26,901 placed and routed | 14 |
-| top's own size | about 17,000 cells | 41,936 at synthesis (RTL at freeze) | `d31ac82` |
-| slice utilization and aspect | 52%, at most 2:1 | 52.1% placed, 55.5% routed (miss: clock tree and hold buffers), 95.04 x 190.08 um | 14 |
-| top outline and channels | near square, channels at most 12 um | 421.63 x 438.75 um (1.041:1), channels 11.52 to 12.00 um | 12 |
-| scan chains | at most 1,000 flops | slice 6 of 733 to 734; top 8 of 944 to 945 on `clk` and 1 of 114 on `ring_clk` | 14, 12 |
-| SLVT share | at most 35% | 0% (LVT only) | own check on the RTL at freeze |
-| static IR drop | 3% in all, 1.5% a level | slice 0.50% on VDD and 0.47% on VSS, top 0.94% and 0.86% (sign-off, runs 17 and 19 alike; not measured on run 20, whose final netlist fails the workload); both levels 1.44% and 1.33% (own sum) | 16, 17, 19 |
-| core skew across the hierarchy | at most 100 ps | flat timing of the routed top with both slices: 142.0 ps at SS, 124.2 ps at FF (miss, from the top's earliest registers to the slices' SRAMs; run 19: 149.0 and 129.4 ps); slice's own skew 54 ps | 20, 14 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels, with listed exclusions | `3b28c1f` |
-| hold at FF, DRC, LVS, routing | clean | slice: hold +2.1 ps, routing, LVS and DRC clean, SIGNOFF PASS (run 16; run 14 had 1,554 V5 spacing markers in the supply cuts, since fixed); top: the route stage's two passes and the repair stage's three left 4,254 markers, sign-off's routing check finds 3,965 violations and LVS 187 shorts (run 20; run 19: 4,449 markers, 22,507 routing violations, 177 shorts; one pass in run 17: 75,039, 97,018 and 1,081), DRC failed 21 of 24 judged items on the run 17 GDS and was not run on later GDS (miss) | 16, 18, 19, 20 |
+| slice size | about 25,000 cells | 23,488 at synthesis, 26,901 placed and routed | 14, `3ce56d9` |
+| top's own size | about 17,000 cells | 43,669 at synthesis with the register slices on every port (41,936 at freeze) | 21, `05ecd26` |
+| slice utilization and aspect | 52%, at most 2:1 | 52.1% placed, 55.5% routed (miss: clock tree and hold buffers), 95.04 x 190.08 um | 14, `3ce56d9` |
+| die area (locked goal) | slice at most 18,066 um2, top at most 185,000 um2 | slice 18,065.20 um2; top 184,991.04 um2 (421.632 x 438.75 um, band frozen at 31.614 um, 46.7% of it and its channel taken after growth) | 21, `05ecd26` |
+| top outline and channels | near square, channels at most 12 um | 1.041:1, channels 11.52 to 12.00 um | 21, `05ecd26` |
+| scan chains | at most 1,000 flops | slice 6 of 733 to 734; top 8 of 993 to 994 on `clk` and 1 of 114 on `ring_clk` | 14, `3ce56d9`; 21, `05ecd26` |
+| SLVT share | at most 35% | 0% (LVT only) | own check on the RTL at freeze, `d31ac82` |
+| static IR drop | 3% in all, 1.5% a level | slice 0.50% on VDD and 0.47% on VSS (sign-off); top 0.94% on VDD and 0.86% on VSS (sign-off, runs 17 and 19; not measured on runs 20 and 21) | 22, `a414d6a`; 19, `23fba07` |
+| core skew across the hierarchy | at most 100 ps | flat timing of the routed top with both slices: 142.0 ps at SS, 124.2 ps at FF (miss); run 21 after the tree: slices' registers -14.9 ps (SS) and +3.8 ps (FF) from the top's mean, the top's own spread not measured | 20, `b9c7682`; 21, `05ecd26` |
+| coverage | 90% of lines and branches | 100% and 100% at both levels, with listed exclusions | CI, `db6a21f` |
+| hold at FF, DRC, LVS, routing | clean | slice: hold +2.5 ps, routing, LVS and DRC clean (SIGNOFF PASS); top: 4,254 router markers, sign-off's routing check 3,965 violations, LVS 187 shorts (miss), DRC not run since run 18 | 22, `a414d6a`; 20, `b9c7682` |
+| CI time | about 20 minutes | 14 min 41 s for `bash .ci/run` on a fresh clone with an empty HOME, 13 passed and 0 failed (54 min before); the slice's bench, coverage and mutants set it (881 s) | CI, `db6a21f` |
 
 ## Status
 
-Signed off: the slice (`tbu_slice`), SIGNOFF PASS in run 16 (commit
-`4be2de4`, the run 15 layout). The top is not signed off. Its whole
-sign-off runs (run 17, commit `2652a08`, and run 18 with `--record`)
-gave SIGNOFF FAIL: routing, DRC, LVS, slack, clocks and electrical fail on
-a layout that still has router markers. Run 19 (commit `23fba07`) routes
-the top in two passes and leaves 4,449 markers instead of 75,039. Run 20
-(commit `b9c7682`, runs/014_top_eco.rst) builds the top again with the
-slice abstract's M6 strips at a minimum design rule width and a new
-post-route repair stage (setup by sizing, slew buffers, hold), which took
-setup from -202.9 to -150.9 ps, hold from -38.6 to -10.6 ps and the pins
-over the slew limit from 135 to 90 on the stage's own extracted figures
-(sign-off then reads setup -124.3 ps at SS and hold -19.0 ps at FF). That stage also broke one
-connection (a driver taken for a load by its slew split): sign-off's
-structure and equivalence checks fail on it and the workload fails on
-the final netlist, so power and IR were not measured. The split is fixed
-and the stage now stops on any net without exactly one driver, but the
-top was not routed again. Run 20's sign-off left out DRC, coverage,
-mutants, gate-level simulation and the RTL comparison.
+Signed off: the slice (`tbu_slice`), SIGNOFF PASS in run 22, the slice
+built again on this machine from the run 15 scripts (layout at commit
+`a414d6a`, whole `signoff run` at `7aaccf9`, 29 checks passed), as in
+run 16 before. The top is not signed off: its last routed layout (run 20,
+`runs/014_top_eco.rst`) fails sign-off on routing, LVS, slack, clocks and
+electrical, and on one connection that its repair stage broke (since
+fixed in the stage).
 
-RTL freeze is declared at commit `d31ac82` (see the specification's "RTL
-freeze" section). A later RTL change needs a reason from a report, a review
-or a failing test.
+Run 21 (`runs/015_top_crossings.rst`) rebuilds the top with changes aimed
+at the causes of run 20's misses, and was judged at global route, where it
+is worse (setup -663.6 ps), and not routed in detail:
+
+* every slice's tile-engine port has a register slice (RTL change after
+  the freeze, commits `4798ec5` and `7aaccf9`, in the specification's "RTL
+  freeze" section), so that no slice drives a port straight across the die;
+* every net that crosses a slice has a repeater in the channel in front
+  of each slice it crosses, placed and held by `flow/top/crossings.py`
+  before global placement (1,376 repeaters, the longest segment 204.5 um),
+  though the global router takes 280 of the horizontal ones round the east
+  slices on M2-M3, which sets run 21's slew and setup misses;
+* the band keeps its frozen height, since the die area is now a locked
+  goal;
+* the slice trunk is delayed where the top's tree is later than the
+  slices' registers.
+
+RTL freeze is declared at commit `d31ac82`. The two later RTL changes are
+listed with their reasons in the specification's "RTL freeze" section.
 
 Closed:
 
-* the specification, interface notes and review table (`doc/`), with the
-  second review's four cases (R11 to R14): cases 1 and 2 already held,
-  cases 3 (anchor tile for means off screen) and 4 (applied configuration
-  copy) were fixed in the RTL, each with a directed test;
-* the Python reference model and the full RTL at full size, frozen;
+* the specification, interface notes, integration notes
+  (`doc/integration.rst`) and review table, with the review of the
+  tile-engine port change (R15 to R18; R17, a short core reset that let one
+  word of a cut batch out of each register slice, was fixed in the RTL);
+* the Python reference model and the full RTL at full size;
 * the self-checking testbench with twelve runs at both levels, the latency
   test and the held-word check; coverage 100% of lines and branches at both
-  levels, now in CI; the top's mutant check catches every drawn mutant, and
-  the slice's catches all but one after a read-once check in the SRAM model
-  and a sort-time bound in the workload run. The last one
-  (`tbu_slice_scatter.sv:279`) is proved unobservable by k-induction in
-  `make formal` (in CI), since the sequencer never reads `writes_idle`
-  where the dropped term matters;
-* the slice from RTL to routed GDS, views (LEF, and Liberty per corner in
-  a session each) and whole `signoff run`s: run 14 failed on 1,554 V5
-  spacing markers in the supply cuts and four unread key bits; run 15
-  (commit `cc8a79f`, the cuts spaced and the bits allowed) passed every
-  check it judged, its only failing item being a stale pending row, and
-  run 16 on the same layout, with the row removed, gave SIGNOFF PASS;
-* the top's power grid (IR estimate 1.29% against 1.5%), its register slices
-  held by the east pins, its own clock tree with an H-tree to the slices,
-  and global routing with no overflow (run 12);
-* the top through detailed routing, fill, GDS, its views (LEF with the
-  reserved M7 tracks and the keep-out, Liberty per corner) and whole
-  `signoff run`s (runs 17 and 18), then routed again in two passes with
-  hold repaired at global route and a leaf buffer over each slice clock pin
-  (run 19, runs/013_top_route_passes.rst), and with a post-route repair
-  stage (run 20, runs/014_top_eco.rst). Both abstracts give their
-  obstruction strips between open tracks the minimum width as design rule
-  width, which every shape of that layer inside them has (their stages
-  stop otherwise). Its scan chains shift on the
-  routed database, no signal wire lies on a reserved M7 track, and its
-  clock-domain crossings are listed and pass (the slices' scan inputs and
-  the ring chain's scan output are taken by sign-off on their stated
-  reasons, not verified);
+  levels; the top's mutant check catches every drawn mutant, and the
+  slice's last survivor (`tbu_slice_scatter.sv:279`) is proved unobservable
+  by k-induction in `make formal`; all of it in CI, which now takes about
+  15 minutes (the bench compiled in about 17 minutes before, since
+  Verilator copied the test code into one function of 200,000 lines);
+* the slice from RTL to routed GDS, views and whole `signoff run`s;
+* the top through detailed routing, fill, GDS, views and whole `signoff
+  run`s (runs 17 to 20), with the findings of each in its run record;
+* the project's own checks, with bad-input tests: four-state, scan shift,
+  SLVT share, IR sum, DFM compliance (now a sectioned report under
+  `build/checks/`), flat timing, and the abstract check (`make
+  check-abstract`: pins on their edges, exactly the reserved tracks open,
+  the rest and the top's keep-out obstructed on M1-M7, M8 and M9 free, open
+  tracks free of the level's own wires; it passes on an abstract written
+  from run 21's placed top, and no routed top's abstract was checked);
+* `make handoff`: GDS, LEF, Liberty by corner (marked as estimates), netlist,
+  SPEF per corner and SDC per mode, with a README and a manifest.
 
 Open (each listed in `signoff/pending` with its figure):
 
-* the slice's hold at FF (+2.1 ps) is below the 4 to 6 ps that flat
-  timing can lose inside a block;
-* the top's layout of run 20 has one connection broken by the post-route
-  stage (fixed in the stage, not yet run again), which fails sign-off's
-  structure and equivalence checks and the workload for power and IR;
-* the top's routing: 4,254 markers after the route stage's two passes
-  and the repair stage's three (run 20; 4,449 in run 19), mostly M2 to M4
-  outside the slices; sign-off's routing check finds 3,965 violations
-  (22,507 on run 19, most of them M6 spacing to the slices' M6 strips,
-  which the slice abstract now gives a minimum design rule width) and its
-  LVS 187 shorts (VDD to VSS among them). DRC was not run on the run 19
-  and run 20 GDS;
-* the top's timing on run 20: setup -124.3 ps at SS (te_ready into the
-  held te_data registers, te_valid to the skid registers), tile-engine
-  outputs -165.6 ps (slice te_data wired straight across the die to the
-  ports), hold -19.0 ps at FF (te_ready into the slices), and 90 pins
-  over the slew limit on nets that cross the slices, where no buffer can
-  stand;
-* the top's own clock tree spreads (port registers up to 88 ps from the
-  mean against 45 ps, run 20), and flat timing across both levels reads 142 ps of
-  skew at SS against 100 ps;
-* the slice's routed utilization (55.5%) is over the 52% +- 3% target;
-* DFM compliance of the top fails on 772 um of clock trunk wire off
-  M6-M7 (run 20);
-* `make signoff` and `make handoff` are written (`flow/signoff.mk`) but have
-  not been run end to end from a clean checkout.
+* the top's detailed route, repair stage, GDS, views and sign-off on the
+  run 21 floorplan;
+* the top's routing (run 20: 4,254 markers, 3,965 routing violations, 187
+  LVS shorts, DRC not run on its GDS);
+* the top's timing on run 21 at global route: setup -663.6 ps at SS and
+  hold -66.1 ps at the end of the stage; before its hold repair, 201 pins
+  over the slew limit, all on the 280 tile-engine segments that the global
+  router took round the east slices on M2 and M3 instead of over them on
+  M6 (cause not found yet), and hold -106.7 ps at the north slices' scan
+  inputs;
+* the top's own clock tree spread (port registers up to 88 ps from the mean
+  against 45 ps, run 20) and flat timing across both levels (142 ps of skew
+  at SS against 100 ps, run 20);
+* DFM compliance: 772 um of the top's clock trunk wire off M6-M7 (run 20)
+  and 9.25 um of the slice's off M5-M6;
+* the slice's routed utilization (55.5%) over the 52% +- 3% target, and its
+  hold at FF below the 4 to 6 ps that flat timing can lose inside a block;
+* `make signoff` and `make handoff` have not been run end to end from a
+  clean checkout (about six hours with the top's routing).
 
 ## Layout of the repository
 
@@ -166,11 +151,12 @@ KLayout, Python 3 and GNU make, and the ASAP7 platform as installed under
 
 | command | what it does |
 |---|---|
-| `bash tests/ci.sh` | the test command: model tests, case files, lock, the writes_idle proof, bench, mutants and coverage of both levels, latency, the held-word check, the slice flow through global placement with its checks, early sign-off of both levels |
+| `bash tests/ci.sh` | the test command (about 15 minutes on this machine, in three lanes within `CI_THREADS` cores, 6 by default): model tests, case files, lock, the writes_idle proof, bench, mutants and coverage of both levels, latency, the held-word check, the slice flow through global placement with its checks, early sign-off of both levels |
 | `make gds-slice abstract-slice THREADS=8` | slice to routed GDS and its views for the top |
 | `make gds-top abstract-top THREADS=8` | top to routed GDS and its views, on the routed slice's views |
-| `make signoff THREADS=8` | both levels from a clean checkout to GDS, `signoff run` at each level (fails unless SIGNOFF PASS), the target checks on the final databases and the project's own checks |
+| `make signoff` | at a fixed 8 threads, both levels from a clean checkout to GDS, `signoff run` at each level (fails unless SIGNOFF PASS), the target checks on the final databases and the project's own checks |
 | `make handoff THREADS=8` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each level in `build/handoff` |
-| `make checks` | the project's own checks |
+| `make checks` | the project's own checks (report of DFM compliance in `build/checks/dfm_compliance.rpt`) |
+| `make check-abstract` | the abstract check of both levels |
 | `make formal` | the proof that the slice's `writes_idle` mutant is unobservable, its covers, and its failure on a spoiled copy |
 | `python3 tests/gen_cases.py` | rewrites the bench's case files from the model |
