@@ -95,3 +95,117 @@ proc build_slice_trunk {port pins trunk_master leaf_master tap_offset} {
     }
     puts "clock trunk: $buffers buffers feed [llength $pins] slice clock pins"
 }
+
+# REGISTER COLUMNS
+# Registers that stand in a vertical channel well below the band (the
+# tile-engine register slices) are taken onto a net of their own, driven by
+# a buffer at the channel's north end, so that the tree builder gives them
+# a tree along the channel and the band's tree covers the band alone.
+# With one tree over both, its root stood over the slices in the middle of
+# the die, and branches that reached the band through long repaired wires
+# came one or two buffers later than others beside them (run 23: the top's
+# registers from 466 to 677 ps at SS after the tree).
+# A channel with fewer than min_sinks such registers keeps them on the
+# band's tree; band_clear (um) keeps registers just under the band on it.
+# Returns the new nets.
+proc split_register_columns {block port master min_sinks band_clear} {
+    set net [[$block findBTerm $port] getNet]
+    set slices {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend slices [$inst getBBox] }
+    }
+    set band_bottom 0
+    set edges {}
+    foreach box $slices {
+        set band_bottom [expr {max($band_bottom, [$box yMax])}]
+        lappend edges [list [$box xMin] [$box xMax]]
+    }
+    # Channels: gaps between the slice columns
+    set lefts [lsort -integer -unique [lmap e $edges {lindex $e 0}]]
+    set rights [lsort -integer -unique [lmap e $edges {lindex $e 1}]]
+    set channels {}
+    foreach r $rights {
+        foreach l $lefts {
+            if {$l > $r} { lappend channels [list $r $l]; break }
+        }
+    }
+    set limit [expr {$band_bottom - [ord::microns_to_dbu $band_clear]}]
+    set nets {}
+    set index 0
+    foreach channel $channels {
+        lassign $channel x0 x1
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} continue
+            lassign [$inst getLocation] x y
+            if {$x >= $x0 && $x < $x1 && $y < $limit} { lappend sinks $iterm }
+        }
+        if {[llength $sinks] < $min_sinks} continue
+        set top 0
+        foreach iterm $sinks { set top [expr {max($top, [lindex [[$iterm getInst] getLocation] 1])}] }
+        set master [[ord::get_db] findMaster $master]
+        set buffer [odb::dbInst_create $block $master clkbuf_column_$index]
+        set column [odb::dbNet_create $block clknet_column_$index]
+        $column setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $column
+        foreach iterm $sinks { $iterm disconnect; $iterm connect $column }
+        $buffer setLocation [expr {($x0 + $x1 - [$master getWidth]) / 2}] $top
+        $buffer setPlacementStatus PLACED
+        puts [format "clock tree: %d registers in the channel at x %.1f-%.1f um on %s" \
+            [llength $sinks] [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1] [$column getName]]
+        lappend nets $column
+        incr index
+    }
+    return $nets
+}
+
+# The registers under a net of the tree, through its buffers, by name.
+proc registers_under {net} {
+    set found [dict create]
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend pending $output }
+            } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+                dict set found [$inst getName] 1
+            }
+        }
+    }
+    return $found
+}
+
+# Mean clock arrival at a corner (ps) of the top's registers under the
+# column net and of all its other registers on the clock, as a pair.
+proc column_arrivals {port column corner} {
+    set inside [registers_under $column]
+    # Arrivals are searched afresh after the last change to the tree.
+    sta::worst_slack_cmd max
+    set sums {0.0 0.0}
+    set counts {0 0}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set master [[$inst getMaster] getName]
+        if {![string match SDF* $master] && ![string match DFF* $master]} continue
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict exists $arrivals $port]} continue
+        set by_corner [dict get $arrivals $port]
+        set seconds [expr {[dict exists $by_corner $corner] ? [dict get $by_corner $corner] : [lindex [dict values $by_corner] 0]}]
+        set side [expr {[dict exists $inside [$inst getName]] ? 0 : 1}]
+        lset sums $side [expr {[lindex $sums $side] + [sta::time_sta_ui $seconds]}]
+        lset counts $side [expr {[lindex $counts $side] + 1}]
+    }
+    if {[lindex $counts 0] == 0 || [lindex $counts 1] == 0} {
+        error "clock tree: no registers to compare under [$column getName]"
+    }
+    return [list [expr {[lindex $sums 0] / [lindex $counts 0]}] [expr {[lindex $sums 1] / [lindex $counts 1]}]]
+}

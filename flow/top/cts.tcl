@@ -15,6 +15,12 @@ set block [ord::get_db_block]
 # trunk of their own.
 set slice_clock_pins [detach_macro_clock_pins $block clk]
 
+# REGISTER COLUMNS
+# The tile-engine register slices in a vertical channel get a tree of
+# their own, so that the band's tree stays over the band.
+set column_nets [split_register_columns $block clk BUFx16f_ASAP7_75t_L \
+    $top_column_min_sinks $top_column_band_clear]
+
 # CLOCK TREE
 # LVT buffers, as the flops, so that the tree tracks them across corners.
 clock_tree_synthesis \
@@ -33,13 +39,40 @@ read_sdc constraints/tbu_top_func.sdc
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# COLUMN BALANCE
+# The tree builder balances the columns' trees against the band's only
+# coarsely. Each column is delayed at its root, a buffer at a time, until
+# its registers' mean arrival at SS comes within the skew target of the
+# other registers' mean.
+set delay_cell BUFx6f_ASAP7_75t_L
+set column_target 10.0
+foreach column $column_nets {
+    set column_root [[$column getFirstOutput] getInst]
+    set column_buffers 0
+    while {$column_buffers < 4} {
+        lassign [column_arrivals clk $column ss] inside outside
+        puts [format "clock tree: %s mean %.1f ps, the other registers %.1f ps at SS" \
+            [$column getName] $inside $outside]
+        if {$inside >= $outside - $column_target} {
+            break
+        }
+        lassign [$column_root getLocation] root_x root_y
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$column_root getName]/A] \
+            -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \
+            -buffer_name [$column_root getName]_delay_$column_buffers \
+            -net_name [$column getName]_delay_$column_buffers
+        estimate_parasitics -placement
+        incr column_buffers
+    }
+    puts "clock tree: $column_buffers buffers ahead of [$column_root getName]"
+}
+
 # HIERARCHY BALANCE
 # A slice clocks its registers its own insertion after its pin, and the
 # trunk can't reach the pins that early. The top's own tree is therefore
 # delayed at its root, a buffer at a time, until the slices' registers
 # come within 15 ps of the top's mean at SS.
 set skew_target 15.0
-set delay_cell BUFx6f_ASAP7_75t_L
 set register_root ""
 foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
     if {![string match clkbuf_slice_* [get_full_name $pin]]} {

@@ -55,4 +55,6 @@ set top_min_layer       M2
 set top_max_layer       M7
 set top_clock_layers    {M6 M7}  ;# clock trunks
 set top_trunk_tap_offset 3.0     ;# slice trunk taps above the slice clock pins
+set top_column_min_sinks 64      ;# registers in a vertical channel that get a tree of their own
+set top_column_band_clear 20.0   ;# um under the band whose registers stay on the band's tree
 set top_layer_adjustment 0.25
