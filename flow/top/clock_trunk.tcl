@@ -209,3 +209,117 @@ proc column_arrivals {port column corner} {
     }
     return [list [expr {[lindex $sums 0] / [lindex $counts 0]}] [expr {[lindex $sums 1] / [lindex $counts 1]}]]
 }
+
+# LONG LEAVES
+# The tree builder sets some leaf buffers far from their registers: on the
+# register column a leaf reached 16 registers over 165 um of the channel,
+# and on ring_clk leaf buffers stood 85 um from theirs, so that 84 clock
+# pins came over 60 ps of slew at SS on global routes (run 24). Each leaf
+# net whose registers, with their buffer, span more than max_span um is cut
+# into runs along its longer side, each at most max_span long and with at
+# most max_fanout registers. Every run gets a copy of the leaf buffer, fed
+# from the same net, at the run's centre, so that no register changes its
+# depth in the tree; the first run keeps the buffer itself, moved there.
+proc split_long_leaves {block ports max_span max_fanout} {
+    set span [ord::microns_to_dbu $max_span]
+    set leaves 0
+    set copies 0
+    foreach port $ports {
+        set pending [list [[$block findBTerm $port] getNet]]
+        while {[llength $pending]} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            set registers {}
+            set others 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDF* $master] || [string match DFF* $master]} {
+                    lappend registers $iterm
+                } else {
+                    incr others
+                    # Down through buffers and clock gates only
+                    if {[regexp {^(BUF|ICG)} $master]} {
+                        foreach output [$inst getITerms] {
+                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                                lappend pending [$output getNet]
+                            }
+                        }
+                    }
+                }
+            }
+            set driver [$net getFirstOutput]
+            if {$others || ![llength $registers] || $driver eq "NULL"} continue
+            set buffer [$driver getInst]
+            if {![string match BUF* [[$buffer getMaster] getName]]} continue
+            lassign [$buffer getLocation] bx by
+            set xs [list $bx]
+            set ys [list $by]
+            foreach iterm $registers {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+            set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            if {max($dx, $dy) <= $span} continue
+
+            # Runs along the longer side of the registers alone
+            set axis [expr {$dx >= $dy ? 0 : 1}]
+            set placed {}
+            foreach iterm $registers {
+                set location [[$iterm getInst] getLocation]
+                lappend placed [list [lindex $location $axis] $location $iterm]
+            }
+            set placed [lsort -integer -index 0 $placed]
+            set runs {}
+            set run {}
+            foreach entry $placed {
+                if {[llength $run] && ([lindex $entry 0] - [lindex $run 0 0] > $span
+                        || [llength $run] >= $max_fanout)} {
+                    lappend runs $run
+                    set run {}
+                }
+                lappend run $entry
+            }
+            lappend runs $run
+
+            set parent [[$buffer findITerm A] getNet]
+            set master [$buffer getMaster]
+            set index 0
+            foreach run $runs {
+                set sum_x 0
+                set sum_y 0
+                foreach entry $run {
+                    lassign [lindex $entry 1] x y
+                    incr sum_x $x
+                    incr sum_y $y
+                }
+                set x [expr {$sum_x / [llength $run] - [$master getWidth] / 2}]
+                set y [expr {$sum_y / [llength $run]}]
+                if {$index == 0} {
+                    $buffer setLocation $x $y
+                } else {
+                    set name [$buffer getName]_run_$index
+                    set copy [odb::dbInst_create $block $master $name]
+                    set output [odb::dbNet_create $block [$net getName]_run_$index]
+                    $output setSigType CLOCK
+                    [$copy findITerm A] connect $parent
+                    [$copy findITerm Y] connect $output
+                    foreach entry $run {
+                        set iterm [lindex $entry 2]
+                        $iterm disconnect
+                        $iterm connect $output
+                    }
+                    $copy setLocation $x $y
+                    $copy setPlacementStatus PLACED
+                    incr copies
+                }
+                incr index
+            }
+            incr leaves
+        }
+    }
+    puts "clock tree: $leaves long leaves cut into runs, $copies leaf buffer copies"
+}

@@ -30,6 +30,8 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
+split_long_leaves $block {clk ring_clk} $top_leaf_span $top_leaf_fanout
+
 build_slice_trunk clk $slice_clock_pins BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L $top_trunk_tap_offset
 
 # Port budgets count from the mean arrival of the built tree, so the

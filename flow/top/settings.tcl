@@ -57,4 +57,6 @@ set top_clock_layers    {M6 M7}  ;# clock trunks
 set top_trunk_tap_offset 3.0     ;# slice trunk taps above the slice clock pins
 set top_column_min_sinks 64      ;# registers in a vertical channel that get a tree of their own
 set top_column_band_clear 20.0   ;# um under the band whose registers stay on the band's tree
+set top_leaf_span       50.0     ;# um, longest run of registers on one leaf buffer
+set top_leaf_fanout     24       ;# registers on one leaf buffer after a long leaf is cut
 set top_layer_adjustment 0.25
