@@ -547,10 +547,20 @@ ring node.
 The slices' pins are fed by a trunk of their own, an H-tree from the clock
 port with a tap over each pair of pins and a leaf buffer over each pin,
 since each slice clocks its registers its own insertion after its pin. The
-top's registers get the tree builder's tree. After the tree, whichever of
-the two comes out earlier is delayed at its root, a buffer at a time,
-until the slices' mean register arrival is within 15 ps of the top's at
-SS.
+top's registers get the tree builder's tree in two parts: one over the
+band, rooted in the band, and one along the vertical channel where the
+tile-engine register slices stand, fed from the channel's north end.
+With a single tree over both, the root stood over the slices in the
+middle of the die and the band's registers came one or two buffers apart
+(run 23: 535 to 693 ps at global route). The column is delayed at its
+root until its registers' mean is within 10 ps of the band's. A leaf net
+whose registers, with their buffer, span more than 50 um is cut into runs
+of at most 50 um, each on a copy of the leaf buffer at the run's centre,
+so that no register changes its depth (run 25: no clock pin over 60 ps of
+slew at SS on global routes, 84 before). After the
+tree, whichever of the top's registers and the slice trunk comes out
+earlier is delayed at its root, a buffer at a time, until the slices'
+mean register arrival is within 15 ps of the top's at SS.
 
 The global router keeps a trunk net on M6-M7 on its first route only, and
 its congestion passes bring some back on the signal layers (157 of 276
@@ -566,9 +576,10 @@ The measured column shows where the design stands and which part is open.
 part                                              budget    measured
 ================================================  ========  ===================================
 slice's own tree, register to register            50 ps     54 ps (run 14)
-alignment of the slices' mean to the top's mean   15 ps     -14.9 ps SS, +3.8 ps FF (run 21, tree)
-top's own tree, register to register              25 ps     not measured on run 21; 88 ps from
-                                                            the mean at the port registers (run 20)
+alignment of the slices' mean to the top's mean   15 ps     -13.2 ps SS, +6.4 ps FF after the tree;
+                                                            -25.9 / -3.7 ps at global route (run 25)
+top's own tree, register to register              25 ps     61 ps (613 to 674 ps) at global route,
+                                                            late arrivals at SS (run 25)
 routing after the tree (trunk and leaves)         10 ps     40 ps between the slice rows (run 20)
 ================================================  ========  ===================================
 
