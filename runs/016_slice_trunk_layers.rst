@@ -113,12 +113,48 @@ From the causes above we expect the lifted guides to remove the 3.56 um
 of ``delaynet_8_clk`` and leave the 5.69 um of the router's choices,
 which would still fail the check.
 
+Routed with the lifted guides (run 26)
+--------------------------------------
+
+The slice's route stage (commit ``0dfd96b`` and later, unchanged since)
+was run by hand on run 22's global-route database in a scratch folder, at
+6 threads against make's pinned 8, since a top route held the other
+cores. It ended with no marker after seven passes in 2 hours 38 minutes
+(9,111, 1,207, 848, 14, 1, 1 and 0 markers). The project's DFM check on
+its database::
+
+   FAIL tbu_slice clock trunk of clk: 471 trunk nets, 4234.6 um of wire (M1 32.1, M2 413.9, M3 313.1,
+   M4 307.7, M5 1939.0, M6 1228.7), 74.8% on M5-M6; pin access 1058.8 um on other layers within
+   2.0 um of 1459 of 1460 trunk pins; 8.02 um elsewhere beyond pin access in 8 nets
+
+By net (a probe script that reads the routed wire against the
+global-route guides, run on the scratch database):
+
+======================================  ========  =========
+net                                     run 22    run 26
+======================================  ========  =========
+``clknet_2_3_0_clk_regs``               4.24 um   4.24 um
+``delaynet_8_clk``                      3.56 um   1.62 um
+``..g_bank[2].g_slot[1].gated_clk``     1.14 um   1.14 um
+``..g_bank[3].g_slot[0].gated_clk``     --        0.50 um
+``delaynet_2_clk``                      --        0.21 um
+``..g_bank[0].g_slot[2].gated_clk``     0.21 um   0.21 um
+``..g_bank[2].g_slot[3].gated_clk``     0.05 um   0.05 um
+``clknet_0_u_scatter.stage_clk``        0.05 um   0.05 um
+======================================  ========  =========
+
+``delaynet_8_clk`` keeps two M4 runs of 0.74 and 0.65 um, 2.0 to 3.6 um
+from its leaves' pins, in the end cells that the lift leaves open on
+every layer; the 3.9 um M3 track change of ``clknet_2_3_0_clk_regs`` is
+there again, and two nets gained drops to pins beyond 2 um. The lift
+alone does not close the check.
+
 Not run or not checked
 ----------------------
 
-* The route stage, the ECO stage and the final stage were not run from
-  run 22's global-route database with the lifted guides, so the fix has
-  not yet been through make. The next slice build runs it.
+* Run 26 is the route stage alone, at 6 threads; the ECO, final, view and
+  sign-off stages were not run on it, and make's own run at 8 threads may
+  route differently.
 * The held re-route is a demonstration on run 22's other wires, which
   stay as the full route left them, so its router markers and trunk
   lengths say nothing of what the full route will leave.

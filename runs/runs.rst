@@ -273,3 +273,36 @@ was not reached.
      - --
      - 8,183
      - Top with cleared slice edges and clock trunks held to M6-M7
+   * - 24
+     - ``58c4200``
+     - top
+     - clock tree to global route from run 23's placement, with the register slices' column on a tree of its own (the stage's own estimate); detailed route (see its record)
+     - -39.0
+     - -335
+     - -15.2
+     - 0
+     - --
+     - 7,961
+     - Top clock tree in two parts: the band and the register column
+   * - 25
+     - ``79b09c5``
+     - top
+     - as run 24, with long clock leaves cut into runs (the stage's own estimate)
+     - -26.0
+     - -184
+     - -16.2
+     - 0
+     - --
+     - 7,943
+     - Top clock tree in two parts: the band and the register column
+   * - 26
+     - ``79b09c5``
+     - slice
+     - route stage alone on run 22's global-route database with the lifted trunk guides, 6 threads, in a scratch folder
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - Slice clock trunks off M5-M6

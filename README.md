@@ -30,7 +30,7 @@ typical-only view, so they are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS | 1.1 GHz | slice: setup +16.6 ps, hold +2.5 ps at FF (sign-off, SIGNOFF PASS); top, routed with markers and repaired after routing: setup -124.3 ps, tile-engine outputs -165.6 ps, hold -19.0 ps at FF (sign-off, miss); top of run 23 at the end of its global-route stage: setup -32.0 ps (TNS -737 ps), hold -10.9 ps at FF on `ring_clk` (the stage's own estimate, not sign-off; run 21: -663.6 and -66.1 ps) | 22, `a414d6a` (sign-off at `7aaccf9`); 20, `b9c7682`; 23, `286d2d6` |
+| core clock at SS | 1.1 GHz | slice: setup +16.6 ps, hold +2.5 ps at FF (sign-off, SIGNOFF PASS); top, routed with markers and repaired after routing: setup -124.3 ps, tile-engine outputs -165.6 ps, hold -19.0 ps at FF (sign-off, miss); top of run 25 at the end of its global-route stage: setup -26.0 ps (TNS -184 ps), hold -16.2 ps at FF (the stage's own estimate, not sign-off; run 23: -32.0 and -10.9 ps, run 21: -663.6 and -66.1 ps) | 22, `a414d6a` (sign-off at `7aaccf9`); 20, `b9c7682`; 25, `79b09c5` |
 | batch of 8,192 evenly spread pairs | at most 8,500 cycles | 7,902 (sign-off's `bench_batch_cycles`; 7,901 before the register slices on every port) | bench, `7aaccf9` |
 | latency, accepted Gaussian to first pair in a slice SRAM | at most 16 cycles | 15 for every Gaussian of the latency test, including means off each edge and corner | latency test, `ae0962b` |
 | slice size | about 25,000 cells | 23,488 at synthesis, 26,901 placed and routed | 14, `3ce56d9` |
@@ -41,7 +41,7 @@ typical-only view, so they are estimates.
 | scan chains | at most 1,000 flops | slice 6 of 733 to 734; top 8 of 993 to 994 on `clk` and 1 of 114 on `ring_clk` | 14, `3ce56d9`; 21, `05ecd26` |
 | SLVT share | at most 35% | 0% (LVT only) | own check on the RTL at freeze, `d31ac82` |
 | static IR drop | 3% in all, 1.5% a level | slice 0.50% on VDD and 0.47% on VSS (sign-off); top 0.94% on VDD and 0.86% on VSS (sign-off, runs 17 and 19; not measured on runs 20 and 21) | 22, `a414d6a`; 19, `23fba07` |
-| core skew across the hierarchy | at most 100 ps | flat timing of the routed top with both slices: 142.0 ps at SS, 124.2 ps at FF (miss); run 23 on global routes: slices' registers -30.3 ps (SS) and -8.3 ps (FF) from the top's mean, and the top's own tree unbalanced (292 to 693 ps of latency at SS in the stage's clock report; port registers 534 to 676 ps on placement parasitics after the tree, against a mean of about 587 ps) | 20, `b9c7682`; 23, `286d2d6` |
+| core skew across the hierarchy | at most 100 ps | flat timing of the routed top with both slices: 142.0 ps at SS, 124.2 ps at FF (miss); run 25 on global routes (tree in two parts, long leaves cut): the top's registers 613 to 674 ps at SS (run 23: 535 to 693 ps), registers named after a port within -13.4/+28.7 ps of the mean, no clock pin over 60 ps of slew, slices' registers -25.9 ps (SS) and -3.7 ps (FF) from the top's mean | 20, `b9c7682`; 25, `79b09c5` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, with listed exclusions | CI, `db6a21f` |
 | hold at FF, DRC, LVS, routing | clean | slice: hold +2.5 ps, routing, LVS and DRC clean (SIGNOFF PASS); top: 4,254 router markers, sign-off's routing check 3,965 violations, LVS 187 shorts (miss), DRC not run since run 18 | 22, `a414d6a`; 20, `b9c7682` |
 | CI time | about 20 minutes | 14 min 41 s for `bash .ci/run` on a fresh clone with an empty HOME, 13 passed and 0 failed (54 min before); the slice's bench, coverage and mutants set it (881 s); 18 min 45 s on `0dfd96b`, 13 passed and 0 failed, with a top route on 8 threads beside it | CI, `db6a21f`; `0dfd96b` |
