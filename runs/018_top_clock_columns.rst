@@ -134,11 +134,60 @@ Run 25's worst hold is a register slice's data input from slice 2 at FF
 within 60 ps of failing setup, and the repair stage after routing
 mends hold with a 5 ps margin.
 
+Run 24 routed in detail
+-----------------------
+
+Run 24's global-route database went through the route stage (two
+passes) by hand in the scratch folder at the pinned 8 threads: 3 hours 42
+minutes in all, 2 hours 6 minutes for the first pass (221,876 markers)
+and 1 hour 36 minutes for the second (9,262). The stage's own figures on its extracted parasitics, and the
+probe's on the same SPEF (SS, late arrivals):
+
+==============================================  ====================
+setup, worst / TNS                              -15.5 ps / -73.6 ps
+                                                (pair-pack gate enables)
+hold, worst                                     -73.3 ps at SS, -52.7 ps
+                                                at FF (scan shift inputs)
+skew across the hierarchy                       -18.8 ps SS, +19.7 ps FF
+top registers on clk                            623.9 to 697.9 ps
+port registers from the mean                    -15.3 / +44.1 ps, 0 over
+clock pins over 60 ps of slew at SS             53, worst 236.7 ps (ring_clk
+                                                and column leaves, which
+                                                run 25 cuts)
+router markers                                  9,262
+==============================================  ====================
+
+The route stage's marker report (``flow/top/markers.tcl``, its first run
+on a routed top) by area:
+
+==============  =======  ==================================================
+area            markers  mostly
+==============  =======  ==================================================
+over a slice    5,190    M6 shorts 2,862 between signal nets, M6 end-of-line
+                         582, V6 cut spacing 429, M7 end-of-line and shorts
+band            2,620    M2 1,216, M3 977, M4 322 (end-of-line keep-out on
+                         M2, spacing on M3)
+channel         1,390    M2 497, M3 518, M4 265
+slice edge      52
+margin          8
+==============  =======  ==================================================
+
+Outside the slices the count is about run 19's (3,957 of 4,449), and no
+marker is a short between VDD and VSS (1,336 name a supply net with a
+signal). Over the slices it grew from 492 (run 19) to 5,190: of the 2,993
+M6 shorts, 2,540 lie within 0.6 um of a multiple of 3.99 um in x, the
+edges of the router's windows that run 13's record found, and 2,559
+involve a crossing repeater's net. Since run 21 every slice's tile-engine
+port has its register slice in the east channel, and the crossing nets
+have repeaters, so many more nets cross slices on neighbouring reserved
+tracks; where a wire leaves its track at a window edge it now meets the
+next net's wire. The repair stage's three passes were not run on run 24.
+
 Not measured
 ------------
 
-Clock-pin slew at TT, the routed arrivals and sign-off's clocks check
-need a routed top. Run 24's global-route database was routed in detail
-(see the route record); run 25's was not. The ring clock's tree was not
+Clock-pin slew at TT and sign-off's clocks check need a routed top with
+GDS and views. Run 24's global-route database was routed in detail
+(above); run 25's was not. The ring clock's tree was not
 rebuilt; its spread (85 ps on placement parasitics) is left to hold
 repair.

@@ -276,12 +276,12 @@ was not reached.
    * - 24
      - ``58c4200``
      - top
-     - clock tree to global route from run 23's placement, with the register slices' column on a tree of its own (the stage's own estimate); detailed route (see its record)
-     - -39.0
-     - -335
-     - -15.2
+     - clock tree to detailed route (two passes) from run 23's placement, with the register slices' column on a tree of its own; figures of the route stage on its extracted parasitics (at global route: -39.0, -335, -15.2)
+     - -15.5
+     - -73.6
+     - -73.3 (SS)
      - 0
-     - --
+     - 9,262
      - 7,961
      - Top clock tree in two parts: the band and the register column
    * - 25

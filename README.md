@@ -43,7 +43,7 @@ typical-only view, so they are estimates.
 | static IR drop | 3% in all, 1.5% a level | slice 0.50% on VDD and 0.47% on VSS (sign-off); top 0.94% on VDD and 0.86% on VSS (sign-off, runs 17 and 19; not measured on runs 20 and 21) | 22, `a414d6a`; 19, `23fba07` |
 | core skew across the hierarchy | at most 100 ps | flat timing of the routed top with both slices: 142.0 ps at SS, 124.2 ps at FF (miss); run 25 on global routes (tree in two parts, long leaves cut): the top's registers 613 to 674 ps at SS (run 23: 535 to 693 ps), registers named after a port within -13.4/+28.7 ps of the mean, no clock pin over 60 ps of slew, slices' registers -25.9 ps (SS) and -3.7 ps (FF) from the top's mean | 20, `b9c7682`; 25, `79b09c5` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, with listed exclusions | CI, `db6a21f` |
-| hold at FF, DRC, LVS, routing | clean | slice: hold +2.5 ps, routing, LVS and DRC clean (SIGNOFF PASS); top: 4,254 router markers, sign-off's routing check 3,965 violations, LVS 187 shorts (miss), DRC not run since run 18 | 22, `a414d6a`; 20, `b9c7682` |
+| hold at FF, DRC, LVS, routing | clean | slice: hold +2.5 ps, routing, LVS and DRC clean (SIGNOFF PASS); top: 4,254 router markers, sign-off's routing check 3,965 violations, LVS 187 shorts (miss), DRC not run since run 18; run 24 after its route stage (two passes, no repair): 9,262 router markers | 22, `a414d6a`; 20, `b9c7682`; 24, `58c4200` |
 | CI time | about 20 minutes | 14 min 41 s for `bash .ci/run` on a fresh clone with an empty HOME, 13 passed and 0 failed (54 min before); the slice's bench, coverage and mutants set it (881 s); 18 min 45 s on `0dfd96b`, 13 passed and 0 failed, with a top route on 8 threads beside it | CI, `db6a21f`; `0dfd96b` |
 ## Status
 
@@ -77,9 +77,23 @@ causes in the global-route stage, and brought it to -32.0 ps of setup and
   their routes and guides (`flow/common/trunk_routes.tcl`);
 * the tree stage's hold repair keeps off paths within its setup margin.
 
-Its detailed route was started and stopped unfinished (two passes could
-not end within the session), so the repair stage after routing, the GDS
-and the top's sign-off were not run on it.
+Its detailed route was started and stopped unfinished.
+
+Runs 24 and 25 (`runs/018_top_clock_columns.rst`) rebuilt the top's clock
+tree on run 23's placement. One tree over the band and the register
+slices' column had put its root over the slices in the middle of the die,
+and registers side by side in the band came one or two buffers apart. The
+column now gets a tree of its own, balanced to the band's at its root, and
+long leaves are cut into runs on copies of their leaf buffer. At the end
+of run 25's global-route stage the top's registers arrive from 613 to 674
+ps at SS (run 23: 535 to 693 ps), the registers named after a port stand
+within -13.4/+28.7 ps of the mean (258 over 45.5 ps before) and no clock
+pin is over 60 ps of slew (84 in run 24). Run 24 was routed in detail (two
+passes, 3 hours 42 minutes): setup -15.5 ps and hold -73.3 ps on the route
+stage's extracted estimate, before any repair, and 9,262 router markers,
+5,190 of them over the slices at the router's window edges on crossing
+nets. The repair stage after routing, GDS and sign-off were not run on
+it.
 
 RTL freeze is declared at commit `d31ac82`. The two later RTL changes are
 listed with their reasons in the specification's "RTL freeze" section.
@@ -113,21 +127,28 @@ Closed:
 
 Open (each listed in `signoff/pending` with its figure):
 
-* the top's detailed route, repair stage after routing, GDS, views and
-  sign-off on run 23;
-* the top's routing (run 20: 4,254 markers, 3,965 routing violations, 187
-  LVS shorts, DRC not run on its GDS);
-* the top's own clock tree: 292 to 693 ps of latency at SS in run 23's
-  global-route clock report, port registers 534 to 676 ps after the tree
-  against a mean of about 587 ps, and flat timing across both levels (142
-  ps of skew at SS against 100 ps, run 20); issue item 3's designed tree
-  is not started;
+* the top's repair stage after routing, GDS, views and sign-off on the
+  new tree (run 24 routed, run 25 not);
+* the top's routing: run 24's route stage leaves 9,262 markers, 5,190 over
+  the slices (M6 shorts at the router's window edges between crossing
+  nets on neighbouring reserved tracks) and about 4,000 in the band and
+  channels (M2 end-of-line, M3 spacing); run 20 after its repair stage:
+  4,254 markers, 3,965 routing violations, 187 LVS shorts, DRC not run;
+* the top's clock: sign-off's clocks check and flat timing across both
+  levels (142 ps of skew at SS against 100 ps, run 20) are not measured on
+  the new tree; run 24 routed reads its port registers within -15.3/+44.1
+  ps of the mean at SS (probe, not sign-off);
+* hold against setup at the tile-engine ports: with te_ready's input at
+  -min 0 from the mean and the register slices clocked after the mean at
+  FF, the global-route stage's hold repair put 220 ps on te_ready[2]'s
+  path, run 25's worst setup (-26.0 ps);
 * the top's band after the global-route stage's second route: 60 pins
   over the slew limit (worst 539 ps, pair-pack entries), since the slew
   repair comes before it;
 * DFM compliance: 772 um of the top's clock trunk wire off M6-M7 (run 20,
-  before the combs) and 9.25 um of the slice's off M5-M6 (3.56 um of it
-  now lifted in the slice's route stage, not yet routed);
+  before the combs) and 9.25 um of the slice's off M5-M6; the slice routed
+  with the lifted guides (run 26, route stage only) still leaves 8.02 um,
+  from the router's own track changes and drops to pins;
 * the slice's routed utilization (55.5%) over the 52% +- 3% target, and its
   hold at FF below the 4 to 6 ps that flat timing can lose inside a block;
 * `make signoff` and `make handoff` have not been run end to end from a
