@@ -103,9 +103,10 @@ The timing after extraction rests on a layout with shorts, so it is only a
 guide. The skew row is the slice registers' arrival against the top's mean
 at SS and at FF.
 
-The layout picture is ``tbu_top_routed.png`` (1 um a pixel): the band along
+The layout picture was ``tbu_top_routed.png`` (1 um a pixel): the band along
 the north edge with the clock wires over it, the H-tree down the channels,
-and the register slices in the channel west of the east column.
+and the register slices in the channel west of the east column. The file
+has since been drawn again from later routed tops; it now shows run 24's.
 
 Sign-off run
 ------------
