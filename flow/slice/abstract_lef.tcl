@@ -2,13 +2,21 @@
 # M6 tracks, which are opened with their spacing so that the top can route
 # over the slice on them.
 #
-# The M6 obstructions are strips several tracks high, which a router or
-# checker takes as wide metal and keeps the wide-metal spacing from, so a
-# wire on a reserved track between two strips would always be in violation.
-# Every M6 shape inside the slice has the layer's minimum width (supply
-# straps, signal wires, and clock wires whose rule widens only their
-# spacing), and the strips say so with a DESIGNRULEWIDTH of that width. The
-# stage stops if a wider M6 shape or rule is found.
+# M6 is obstructed track by track: each track between two reserved ones
+# gets an obstruction of the layer's minimum width on its centre line, as
+# the slice's own wires lie there. Every M6 shape inside the slice has that
+# width (supply straps, signal wires, and clock wires whose rule widens only
+# their spacing), and the obstructions say so with a DESIGNRULEWIDTH of that
+# width, so that a wire on a reserved track keeps the minimum spacing to
+# them. The stage stops if a wider M6 shape or rule is found.
+#
+# The obstructions were strips four tracks high before (run 26 and
+# earlier). The top's detailed router puts a via cost along the border of
+# a block obstruction wider than two tracks, which covers the reserved
+# track between two strips, so its track assignment put the wires that
+# cross a slice on obstructed tracks; each routing window then joined them
+# to the reserved tracks with a jog through M7 (run 27). Obstructions one
+# track wide carry no such border and cover the same tracks.
 write_abstract_lef -bloat_occupied_layers $views/tbu_slice_whole.lef
 
 set block [ord::get_db_block]
@@ -28,21 +36,44 @@ foreach obstruction [$block getObstructions] {
 if {![llength $reserved]} {
     error "abstract: no reserved $slice_reserved_layer tracks in the database"
 }
+# Free spans between reserved tracks, each kept the layer's spacing from
+# them, and one obstruction per track of the slice's grid wholly inside.
+set width [$layer getWidth]
+set grid [$block findTrackGrid $layer]
+if {$grid eq "NULL" || [$grid getNumGridPatternsY] != 1} {
+    error "abstract: no single $slice_reserved_layer track pattern in y"
+}
+lassign [$grid getGridPatternY 0] track_origin track_count track_step
+set spans {}
 set bottom [$die yMin]
-set rects {}
 foreach track [lsort -integer -index 0 $reserved] {
     lassign $track low high
-    if {$low - $spacing > $bottom} {
-        lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$die xMin]) / $dbu}] \
-            [expr {double($bottom) / $dbu}] [expr {double([$die xMax]) / $dbu}] \
-            [expr {double($low - $spacing) / $dbu}]]
-    }
+    lappend spans [list $bottom [expr {$low - $spacing}]]
     set bottom [expr {$high + $spacing}]
 }
-if {$bottom < [$die yMax]} {
-    lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$die xMin]) / $dbu}] \
-        [expr {double($bottom) / $dbu}] [expr {double([$die xMax]) / $dbu}] \
-        [expr {double([$die yMax]) / $dbu}]]
+lappend spans [list $bottom [$die yMax]]
+set rects {}
+set empty 0
+foreach span $spans {
+    lassign $span low high
+    set first [expr {max(0, int(ceil(double($low + $width / 2 - $track_origin) / $track_step)))}]
+    set count 0
+    for {set i $first} {$i < $track_count} {incr i} {
+        set centre [expr {$track_origin + $i * $track_step}]
+        if {$centre + $width / 2 > $high} {
+            break
+        }
+        lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$die xMin]) / $dbu}] \
+            [expr {double($centre - $width / 2) / $dbu}] [expr {double([$die xMax]) / $dbu}] \
+            [expr {double($centre + $width / 2) / $dbu}]]
+        incr count
+    }
+    if {$count == 0 && $high - $low >= $width} {
+        incr empty
+    }
+}
+if {$empty > 0} {
+    error "abstract: $empty free $slice_reserved_layer spans hold no track of the slice's grid"
 }
 
 set whole [open $views/tbu_slice_whole.lef]
@@ -56,4 +87,4 @@ if {[regsub $pattern $text "$layer_line[join $rects \n]\n" text] != 1} {
 set lef [open $views/tbu_slice.lef w]
 puts -nonewline $lef $text
 close $lef
-puts "abstract: [llength $reserved] reserved $slice_reserved_layer tracks left open, strips at a design rule width of $design_rule_width um"
+puts "abstract: [llength $reserved] reserved $slice_reserved_layer tracks left open, [llength $rects] obstructed tracks at a design rule width of $design_rule_width um"

@@ -8,11 +8,10 @@ set reports $::env(LEVEL_DIR)/reports
 set_routing_layers -signal $top_min_layer-$top_max_layer -clock [join $top_clock_layers -]
 
 # SLICES AS THE DETAILED ROUTER SEES THEM
-# The abstract's M6 obstructions are strips four tracks high. Taken as wide
-# metal, they would put every wire on a reserved track between two of them
-# in violation, so the slice abstract gives them the minimum width as their
-# design rule width (see the slice's abstract stage). The stage stops on an
-# abstract without it.
+# The abstract obstructs M6 one track at a time, each obstruction of the
+# minimum width and saying so as its design rule width, so that a wire on a
+# reserved track keeps the minimum spacing to them (see the slice's
+# abstract stage). The stage stops on an abstract without that width.
 set block [ord::get_db_block]
 set lef_in [open [lindex $::env(EXTRA_LEFS) 0]]
 set text [read $lef_in]

@@ -1,0 +1,315 @@
+# Crossing rows: the global routes of the nets that cross a slice on its
+# reserved M6 tracks, spread so that no global-route tile row over a slice
+# carries more of them than it holds reserved tracks.
+#
+# The global router sees the slices without their M6 obstructions (see the
+# global-route stage), so it takes a tile row over a slice at the capacity
+# of open metal, while the row holds one or two reserved tracks (0.32 um
+# apart in 0.57 um rows). Run 25's routes put up to four crossing runs in
+# one row, 234 runs over their row's tracks in all, and the detailed
+# router has to push the surplus onto the next rows' tracks.
+#
+# Here each tile row over a slice gets the count of reserved tracks whose
+# wire lies in it, less one for each slice M6 pin in the row. M6 runs that
+# end over a slice, or belong to a clock net, stay where they are and take
+# their rows first. A run that crosses whole slices and ends outside them
+# keeps its row if it fits and otherwise moves to the nearest row that
+# has a free reserved track over every slice it crosses. A moved run gets
+# guides on M5 and M7 along its two end tiles, from its old row to its
+# new one, with the vias between, so that the router can join it to what
+# the old row met there. Its ends lie in the channels, where M5 and M7 are
+# open.
+
+proc crossing_rows_tracks {slice_master layer_name} {
+    # Centres of the reserved tracks, in the slice's own coordinates: the
+    # gaps between its full-width obstruction strips on the layer.
+    set width [$slice_master getWidth]
+    set strips {}
+    foreach box [$slice_master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ne $layer_name} {
+            continue
+        }
+        if {[$box xMax] - [$box xMin] < 0.9 * $width} {
+            continue
+        }
+        lappend strips [list [$box yMin] [$box yMax]]
+    }
+    set strips [lsort -integer -index 0 $strips]
+    set tracks {}
+    foreach a [lrange $strips 0 end-1] b [lrange $strips 1 end] {
+        if {[lindex $b 0] > [lindex $a 1]} {
+            lappend tracks [expr {([lindex $a 1] + [lindex $b 0]) / 2}]
+        }
+    }
+    if {[llength $tracks] == 0} {
+        error "crossing rows: no reserved $layer_name tracks found in [$slice_master getName]"
+    }
+    return $tracks
+}
+
+proc crossing_rows_pins {slice_master layer_name} {
+    # Centres of the slice's own pins on the layer, slice coordinates.
+    set centres {}
+    foreach mterm [$slice_master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer ne "NULL" && [$layer getName] eq $layer_name} {
+                    lappend centres [expr {([$box yMin] + [$box yMax]) / 2}]
+                }
+            }
+        }
+    }
+    return $centres
+}
+
+proc spread_crossing_rows {block slice_master layer_name report_file {max_shift 80}} {
+    set tech [[$block getDataBase] getTech]
+    set layer [$tech findLayer $layer_name]
+    set below [$tech findRoutingLayer [expr {[$layer getRoutingLevel] - 1}]]
+    set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+    set grid [$block getGCellGrid]
+    if {$grid eq "NULL"} {
+        error "crossing rows: the block has no global-route tile grid"
+    }
+    set rows_y [$grid getGridY]
+    set step [expr {[lindex $rows_y 1] - [lindex $rows_y 0]}]
+    set origin [lindex $rows_y 0]
+    foreach y [lrange $rows_y 1 end] prev [lrange $rows_y 0 end-1] {
+        if {$y - $prev != $step} {
+            error "crossing rows: the tile grid is not uniform in y ($prev, $y)"
+        }
+    }
+
+    # Slices and the capacity of each tile row that lies wholly over one.
+    set tracks [crossing_rows_tracks $slice_master $layer_name]
+    set slices {}
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] eq $slice_master} {
+            lappend slices $inst
+        }
+    }
+    if {[llength $slices] == 0} {
+        error "crossing rows: no instance of [$slice_master getName]"
+    }
+    set slice_x {}
+    foreach inst $slices {
+        set box [$inst getBBox]
+        set name [$inst getName]
+        dict set slice_x $name [list [$box xMin] [$box xMax]]
+        lassign [$inst getOrigin] ox oy
+        set first [expr {([$box yMin] - $origin + $step - 1) / $step}]
+        set last [expr {([$box yMax] - $origin) / $step - 1}]
+        for {set r $first} {$r <= $last} {incr r} {
+            set cap($name,$r) 0
+        }
+        foreach t $tracks {
+            set r [expr {($oy + $t - $origin) / $step}]
+            if {[info exists cap($name,$r)]} {
+                incr cap($name,$r)
+            }
+        }
+    }
+
+    # M6 runs: a net's wire guides on the layer, one row high, merged along
+    # each row.
+    set runs {}
+    foreach net [$block getNets] {
+        set type [$net getSigType]
+        if {$type eq "POWER" || $type eq "GROUND"} {
+            continue
+        }
+        set spans [dict create]
+        set tall {}
+        foreach guide [$net getGuides] {
+            if {[$guide getLayer] ne $layer || [$guide getViaLayer] ne $layer} {
+                continue
+            }
+            set box [$guide getBox]
+            if {[$box yMax] - [$box yMin] != $step} {
+                lappend tall $guide
+                continue
+            }
+            set r [expr {([$box yMin] - $origin) / $step}]
+            dict lappend spans $r [list [$box xMin] [$box xMax] $guide]
+        }
+        foreach guide $tall {
+            set box [$guide getBox]
+            set r0 [expr {([$box yMin] - $origin) / $step}]
+            set r1 [expr {([$box yMax] - $origin - 1) / $step}]
+            for {set r $r0} {$r <= $r1} {incr r} {
+                lappend runs [list $net $r [$box xMin] [$box xMax] {} fixed]
+            }
+        }
+        dict for {r list} $spans {
+            set list [lsort -integer -index 0 $list]
+            set cur {}
+            foreach item $list {
+                lassign $item x0 x1 guide
+                if {$cur ne {} && $x0 <= [lindex $cur 1]} {
+                    lset cur 1 [expr {max([lindex $cur 1], $x1)}]
+                    lset cur 2 [concat [lindex $cur 2] [list $guide]]
+                } else {
+                    if {$cur ne {}} {
+                        lappend runs [list $net $r {*}$cur [expr {$type eq "CLOCK" ? "fixed" : "free"}]]
+                    }
+                    set cur [list $x0 $x1 [list $guide]]
+                }
+            }
+            lappend runs [list $net $r {*}$cur [expr {$type eq "CLOCK" ? "fixed" : "free"}]]
+        }
+    }
+
+    # Which slices each run lies over, and whether it may move.
+    set fixed {}
+    set movable {}
+    foreach run $runs {
+        lassign $run net r x0 x1 guides kind
+        set over {}
+        set whole 1
+        foreach name [dict keys $slice_x] {
+            lassign [dict get $slice_x $name] sx0 sx1
+            if {$x1 <= $sx0 || $x0 >= $sx1 || ![info exists cap($name,$r)]} {
+                continue
+            }
+            lappend over $name
+            if {$x0 > $sx0 || $x1 < $sx1} {
+                set whole 0
+            }
+        }
+        if {[llength $over] == 0} {
+            continue
+        }
+        if {$kind eq "free" && $whole} {
+            lappend movable [list $net $r $x0 $x1 $guides $over]
+        } else {
+            lappend fixed [list $net $r $over]
+        }
+    }
+    foreach item $fixed {
+        lassign $item net r over
+        foreach name $over {
+            incr used($name,$r)
+        }
+    }
+    set over_before 0
+    foreach key [array names cap] {
+        set demand [expr {[info exists used($key)] ? $used($key) : 0}]
+        foreach item $movable {
+            if {[lindex $item 1] == [lindex [split $key ,] 1] && [lindex [split $key ,] 0] in [lindex $item 5]} {
+                incr demand
+            }
+        }
+        if {$demand > $cap($key)} {
+            incr over_before [expr {$demand - $cap($key)}]
+        }
+    }
+
+    # Keep what fits, then move the rest to the nearest row with room.
+    set movable [lsort -command crossing_rows_order $movable]
+    set waiting {}
+    foreach item $movable {
+        lassign $item net r x0 x1 guides over
+        if {[crossing_rows_fits cap used $over $r]} {
+            foreach name $over {
+                incr used($name,$r)
+            }
+        } else {
+            lappend waiting $item
+        }
+    }
+    set moved 0
+    set shift_sum 0
+    set shift_max 0
+    set stuck {}
+    foreach item $waiting {
+        lassign $item net r x0 x1 guides over
+        set target ""
+        for {set d 1} {$d <= $max_shift && $target eq ""} {incr d} {
+            foreach candidate [list [expr {$r - $d}] [expr {$r + $d}]] {
+                if {[crossing_rows_fits cap used $over $candidate]} {
+                    set target $candidate
+                    break
+                }
+            }
+        }
+        if {$target eq ""} {
+            lappend stuck [$net getName]
+            continue
+        }
+        foreach name $over {
+            incr used($name,$target)
+        }
+        foreach guide $guides {
+            odb::dbGuide_destroy $guide
+        }
+        set y0 [expr {$origin + $target * $step}]
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 [expr {$y0 + $step}]] 0
+        set lo [expr {$origin + min($r, $target) * $step}]
+        set hi [expr {$origin + (max($r, $target) + 1) * $step}]
+        foreach cx [list $x0 [expr {$x1 - $step}]] {
+            set cx1 [expr {$cx + $step}]
+            foreach side [list $below $above] {
+                odb::dbGuide_create $net $side $side [odb::new_Rect $cx $lo $cx1 $hi] 0
+            }
+            foreach row [list $r $target] {
+                set ry [expr {$origin + $row * $step}]
+                odb::dbGuide_create $net $below $layer [odb::new_Rect $cx $ry $cx1 [expr {$ry + $step}]] 0
+                odb::dbGuide_create $net $layer $above [odb::new_Rect $cx $ry $cx1 [expr {$ry + $step}]] 0
+            }
+        }
+        incr moved
+        incr shift_sum [expr {abs($target - $r)}]
+        set shift_max [expr {max($shift_max, abs($target - $r))}]
+    }
+
+    set over_after 0
+    set rows_over 0
+    foreach key [array names cap] {
+        if {[info exists used($key)] && $used($key) > $cap($key)} {
+            incr over_after [expr {$used($key) - $cap($key)}]
+            incr rows_over
+        }
+    }
+    set out [open $report_file w]
+    puts $out "crossing rows: $layer_name runs over [llength $slices] slices"
+    puts $out "  tile rows wholly over a slice        [array size cap]"
+    puts $out "  fixed runs (end over a slice, clock) [llength $fixed]"
+    puts $out "  runs that cross whole slices         [llength $movable]"
+    puts $out "  runs over a row's tracks, before     $over_before"
+    puts $out "  runs moved                           $moved"
+    puts $out "  shift of a moved run, rows           mean [format %.2f [expr {$moved ? double($shift_sum) / $moved : 0}]], most $shift_max"
+    puts $out "  runs with no row within $max_shift rows   [llength $stuck] $stuck"
+    puts $out "  runs over a row's tracks, after      $over_after in $rows_over rows (fixed runs only)"
+    close $out
+    puts "crossing rows: $moved of [llength $movable] crossing runs moved, $over_before over before and $over_after after, [llength $stuck] without a row"
+    if {[llength $stuck] > 0} {
+        error "crossing rows: no row with a free reserved track for [llength $stuck] runs: [lrange $stuck 0 9]"
+    }
+    return [list $moved $over_before $over_after]
+}
+
+proc crossing_rows_order {a b} {
+    foreach i {1 2} {
+        set d [expr {[lindex $a $i] - [lindex $b $i]}]
+        if {$d != 0} {
+            return $d
+        }
+    }
+    return [string compare [[lindex $a 0] getName] [[lindex $b 0] getName]]
+}
+
+proc crossing_rows_fits {cap_name used_name over r} {
+    upvar 1 $cap_name cap $used_name used
+    foreach name $over {
+        if {![info exists cap($name,$r)]} {
+            return 0
+        }
+        set u [expr {[info exists used($name,$r)] ? $used($name,$r) : 0}]
+        if {$u >= $cap($name,$r)} {
+            return 0
+        }
+    }
+    return 1
+}
