@@ -346,7 +346,13 @@ def check_level(level, lef_path, db_path, rule):
         rects = obstructions.get(name, [])
         outside = [rect for rect in rects if clip(rect, die) != rect]
         in_hole = [rect for rect in rects if any(overlap(rect, hole) for hole in holes)]
-        missing = (die[2] * die[3] - union_area(holes)) - union_area([clip(rect, die) for rect in rects])
+        # On the reserved layer an abstract may obstruct track by track: a
+        # gap between two obstructions that can't hold a wire of the
+        # layer's width at its spacing from both counts as closed.
+        grow = (2 * reach - 1) // 2 if name == rule["layer"] else 0
+        grown = [clip((rect[0] - grow, rect[1], rect[2] + grow, rect[3]) if vertical else
+                      (rect[0], rect[1] - grow, rect[2], rect[3] + grow), die) for rect in rects]
+        missing = die[2] * die[3] - union_area(holes + grown)
         if not rects:
             problems.append(f"{name} has no obstruction")
         elif outside:

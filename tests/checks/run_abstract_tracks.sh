@@ -39,14 +39,22 @@ def write(name, spoiled, what):
     print(f"spoil: {name}: {what}")
 
 
-# The obstruction strips of the reserved layer, in the order of the file
+# The obstructions of the reserved layer (strips, or one per track), in
+# order across the tracks; a reserved track lies in a gap that can hold a
+# wire (at least 0.09 um), and the gap in the middle of those is closed.
 obs = text.index("\n  OBS\n")
 block = re.compile(rf"(\n    LAYER {layer}[^\n]*;\n)((?:     RECT [^\n]*\n)+)")
 match = block.search(text, obs)
 lines = match.group(2).splitlines(keepends=True)
 strips = sorted((tuple(float(value) for value in line.split()[1:5]), line) for line in lines)
 strips.sort(key=lambda strip: strip[0][0] if vertical else strip[0][1])
-(first, _), (second, removed) = strips[len(strips) // 2], strips[len(strips) // 2 + 1]
+low, high = (0, 2) if vertical else (1, 3)
+gaps = [index for index in range(len(strips) - 1)
+        if strips[index + 1][0][low] - strips[index][0][high] >= 0.09]
+if not gaps:
+    sys.exit("spoil: no gap between the reserved layer's obstructions holds a track")
+pick = gaps[len(gaps) // 2]
+(first, _), (second, removed) = strips[pick], strips[pick + 1]
 
 # A reserved track closed by a strip across the gap between two strips
 if vertical:
