@@ -31,3 +31,29 @@ proc abstract_design_rule_width {block layer} {
     }
     return [format %.3f [expr {double($min_width) / [$block getDbUnitsPerMicron]}]]
 }
+
+# TRACKS OF A SPAN
+# The centres of the layer's tracks (its one pattern across its preferred
+# direction) whose wire of minimum width lies wholly between low and high,
+# in database units. The abstract stages obstruct a layer track by track
+# with these.
+proc abstract_tracks_within {block layer low high} {
+    set width [$layer getWidth]
+    set grid [$block findTrackGrid $layer]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set patterns [expr {$grid eq "NULL" ? 0 : ($vertical ? [$grid getNumGridPatternsX] : [$grid getNumGridPatternsY])}]
+    if {$patterns != 1} {
+        error "abstract: no single [$layer getName] track pattern across its direction"
+    }
+    lassign [expr {$vertical ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}] origin count step
+    set centres {}
+    set first [expr {max(0, int(ceil(double($low + $width / 2 - $origin) / $step)))}]
+    for {set i $first} {$i < $count} {incr i} {
+        set centre [expr {$origin + $i * $step}]
+        if {$centre + $width / 2 > $high} {
+            break
+        }
+        lappend centres $centre
+    }
+    return $centres
+}

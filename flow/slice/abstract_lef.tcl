@@ -39,11 +39,6 @@ if {![llength $reserved]} {
 # Free spans between reserved tracks, each kept the layer's spacing from
 # them, and one obstruction per track of the slice's grid wholly inside.
 set width [$layer getWidth]
-set grid [$block findTrackGrid $layer]
-if {$grid eq "NULL" || [$grid getNumGridPatternsY] != 1} {
-    error "abstract: no single $slice_reserved_layer track pattern in y"
-}
-lassign [$grid getGridPatternY 0] track_origin track_count track_step
 set spans {}
 set bottom [$die yMin]
 foreach track [lsort -integer -index 0 $reserved] {
@@ -56,19 +51,13 @@ set rects {}
 set empty 0
 foreach span $spans {
     lassign $span low high
-    set first [expr {max(0, int(ceil(double($low + $width / 2 - $track_origin) / $track_step)))}]
-    set count 0
-    for {set i $first} {$i < $track_count} {incr i} {
-        set centre [expr {$track_origin + $i * $track_step}]
-        if {$centre + $width / 2 > $high} {
-            break
-        }
+    set centres [abstract_tracks_within $block $layer $low $high]
+    foreach centre $centres {
         lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$die xMin]) / $dbu}] \
             [expr {double($centre - $width / 2) / $dbu}] [expr {double([$die xMax]) / $dbu}] \
             [expr {double($centre + $width / 2) / $dbu}]]
-        incr count
     }
-    if {$count == 0 && $high - $low >= $width} {
+    if {![llength $centres] && $high - $low >= $width} {
         incr empty
     }
 }

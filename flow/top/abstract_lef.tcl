@@ -1,12 +1,17 @@
 # Every layer that the top uses is obstructed whole, except the reserved M7
 # tracks, which are opened with their spacing for the SoC's own routing.
 # The north-east keep-out stays obstructed on M1-M7, the reserved tracks
-# through it too, since nothing may be routed there on those layers. Every
-# M7 shape in the top has the layer's minimum width (supply straps, signal
-# wires, and clock wires whose rule widens only their spacing), so the M7
-# strips carry that width as their design rule width
-# (flow/common/abstract_width.tcl); the stage stops if a wider M7 shape or
-# rule is found.
+# through it too, since nothing may be routed there on those layers. M7 is
+# obstructed one track at a time, each obstruction of the layer's minimum
+# width on a track's centre line, as the top's own wires lie there: every
+# M7 shape in the top has that width (supply straps, signal wires, and
+# clock wires whose rule widens only their spacing), so the obstructions
+# carry it as their design rule width (flow/common/abstract_width.tcl);
+# the stage stops if a wider M7 shape or rule is found. A router's track
+# assignment puts a via cost along the border of an obstruction wider than
+# two tracks, which would reach over the open tracks between strips (see
+# the slice's abstract stage, whose M6 strips sent the top's crossing wires
+# onto obstructed tracks in run 27).
 write_abstract_lef -bloat_occupied_layers $views/tbu_top_whole.lef
 
 set block [ord::get_db_block]
@@ -39,15 +44,21 @@ if {![llength $reserved]} {
     error "abstract: no reserved M7 tracks in the database"
 }
 
-# M7 between the reserved tracks, and the keep-out over them
+# M7 tracks between the reserved ones, each wholly inside a span kept the
+# layer's spacing from them, and the keep-out over them all
+set width [$m7 getWidth]
 set m7_rects {}
 set west [$die xMin]
 lappend reserved [list [expr {[$die xMax] + $spacing}] [$die xMax]]
 foreach track [lsort -integer -index 0 $reserved] {
     lassign $track low high
     set east [expr {$low - $spacing}]
-    if {$east > $west} {
-        lappend m7_rects [rect $west [$die yMin] $east [$die yMax]]
+    set centres [abstract_tracks_within $block $m7 $west $east]
+    foreach centre $centres {
+        lappend m7_rects [rect [expr {$centre - $width / 2}] [$die yMin] [expr {$centre + $width / 2}] [$die yMax]]
+    }
+    if {![llength $centres] && $east - $west >= $width} {
+        error "abstract: the M7 span from [expr {double($west) / $dbu}] to [expr {double($east) / $dbu}] um holds no track"
     }
     set west [expr {$high + $spacing}]
 }
