@@ -282,11 +282,19 @@ the reserved tracks outside the keep-out. M8 and M9 are not obstructed.
 * Every fourth M7 track, from the first (x = 0.016 + 0.256 n um from the
   origin), is open over the whole height of the outline for the SoC's
   routing, but for the 30 um where it passes through the keep-out. The
-  abstract opens 1,647 of them. The obstruction strips between them stop
-  one M7 spacing short of each open track.
-* The M7 strips carry a design rule width of 0.032 um, the minimum width,
-  which every M7 shape in the top has. The SoC's router should then keep
-  only the minimum spacing to them, not the wide-metal spacing.
+  abstract opens 1,647 of them. Between them M7 is obstructed one track
+  at a time: each M7 track that is not open carries an obstruction of the
+  minimum width (0.032 um) on its centre line, as the top's own wires do,
+  and the gaps between two such obstructions can hold no wire. Strips
+  several tracks high were used before; a router's track assignment puts
+  a via cost along the border of an obstruction wider than two tracks,
+  which reached over the open tracks between the strips, and in the top's
+  own routing over the slices that sent wires onto obstructed tracks (run
+  record "Top routes over the slices: crossing rows and one obstruction per
+  track").
+* The M7 obstructions carry a design rule width of 0.032 um, the minimum
+  width, which every M7 shape in the top has. The SoC's router should then
+  keep only the minimum spacing to them, not the wide-metal spacing.
 * No signal shape of the top lies on a reserved M7 track (project's DFM
   check, run 20).
 * The keep-out is 30 x 30 um at the north-east corner (x 391.632 to
@@ -301,8 +309,9 @@ the reserved tracks outside the keep-out. M8 and M9 are not obstructed.
 * The project's abstract check (``make check-abstract``) holds the
   abstract to these rules and to the database: pins on their edges,
   exactly the reserved tracks open, every open track free of the block's
-  own wires. It passed on an abstract written from run 21's placed top;
-  the abstract of a routed top was not checked.
+  own wires. It passed on an abstract written from run 21's placed top,
+  and on the track-by-track abstract written by hand from run 25's
+  global-route database; the abstract of a routed top was not checked.
 
 Power
 -----

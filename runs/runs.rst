@@ -306,3 +306,36 @@ was not reached.
      - 0
      - --
      - Slice clock trunks off M5-M6
+   * - 27
+     - ``8c7d91f``
+     - top
+     - route stage on run 25's global routes after the crossing rows, first pass only (stopped in the second), by hand, 8 threads
+     - --
+     - --
+     - --
+     - 0
+     - 217,199 (first pass)
+     - --
+     - Top routes over the slices: crossing rows and one obstruction per track
+   * - 28
+     - ``5dd628f``
+     - top
+     - as run 27, with the slices' master from the track-by-track abstract, two passes, by hand, 8 threads; figures of the route stage on its extracted parasitics
+     - --
+     - --
+     - --
+     - 0
+     - 25,136 (first pass)
+     - --
+     - Top routes over the slices: crossing rows and one obstruction per track
+   * - 29
+     - ``5dd628f``
+     - slice
+     - make from the route stage (lifted trunk guides) to GDS and views, then ``signoff run``
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - Top routes over the slices: crossing rows and one obstruction per track
