@@ -21,14 +21,14 @@ if {![regexp {\n    LAYER M6 DESIGNRULEWIDTH [0-9.]+ ;} $text]} {
 }
 
 # DETAILED ROUTE
-# The guides come from the global route stored in the database. Over the
-# slices most of the first pass's markers sit at the edges of its routing
-# windows, where a wire leaves its reserved M6 track to meet the next
-# window's boundary pin. The second pass shifts the windows, and on the
-# north-east quarter it left 821 of the first pass's 14,053.
-# The stage stops after two passes, to keep within the time of a run, and
-# hands the rest on. Trunk guides on one clock layer are copied onto the
-# other, so that the router's jogs stay on M6-M7.
+# The guides come from the global route stored in the database. With the
+# slice abstract in strips, the router's track assignment put the crossing
+# wires on obstructed tracks and each routing window stepped them back at
+# its edges (221,876 markers after the first pass of run 24); with one
+# obstruction per track the first pass left 25,136, most of them in the
+# band (run 28). The stage stops after two passes, to keep within the time
+# of a run, and hands the rest on. Trunk guides on one clock layer are
+# copied onto the other, so that the router's jogs stay on M6-M7.
 source flow/common/clock_tree.tcl
 foreach port {clk ring_clk} {
     widen_trunk_guides $block $port $top_clock_layers
