@@ -131,5 +131,7 @@ obstructed), and the abstract check passes it against the final database
 run 26 did: 8.02 um of trunk wire in 8 nets off M5-M6 beyond pin access
 (74.8% of 4,234.6 um on M5-M6), so that check still fails at the slice.
 
-The slice's ``signoff run`` on this build was not finished when this
-record was written.
+``make signoff-slice-built SIGNOFF_JOBS=4`` on this build (the sign-off
+command at 4 jobs, about 32 min, beside run 28): SIGNOFF PASS, 29 checks passed
+and 5 not applicable; setup +16.4 ps at SS, hold +2.5 ps at FF (run 22:
++16.6 and +2.5 ps), batch 7,902 cycles, power 53.7 mW.

@@ -331,10 +331,10 @@ was not reached.
    * - 29
      - ``5dd628f``
      - slice
-     - make from the route stage (lifted trunk guides) to GDS and views, then ``signoff run``
-     - --
-     - --
-     - --
+     - make from the route stage (lifted trunk guides) to GDS and views, then ``signoff run`` (SIGNOFF PASS, 29 passed)
+     - +16.4
+     - 0.0
+     - +2.5 (FF)
      - --
      - 0
      - --

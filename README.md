@@ -33,7 +33,7 @@ typical-only view, so they are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS | 1.1 GHz | slice: setup +16.6 ps, hold +2.5 ps at FF (sign-off, SIGNOFF PASS); top, routed with markers and repaired after routing: setup -124.3 ps, tile-engine outputs -165.6 ps, hold -19.0 ps at FF (sign-off, miss); top of run 25 at the end of its global-route stage: setup -26.0 ps (TNS -184 ps), hold -16.2 ps at FF (the stage's own estimate, not sign-off; run 23: -32.0 and -10.9 ps, run 21: -663.6 and -66.1 ps) | 22, `a414d6a` (sign-off at `7aaccf9`); 20, `b9c7682`; 25, `79b09c5` |
+| core clock at SS | 1.1 GHz | slice: setup +16.4 ps, hold +2.5 ps at FF (sign-off, SIGNOFF PASS, run 29; run 22: +16.6 and +2.5 ps); top, routed with markers and repaired after routing: setup -124.3 ps, tile-engine outputs -165.6 ps, hold -19.0 ps at FF (sign-off, miss); top of run 25 at the end of its global-route stage: setup -26.0 ps (TNS -184 ps), hold -16.2 ps at FF (the stage's own estimate, not sign-off; run 23: -32.0 and -10.9 ps, run 21: -663.6 and -66.1 ps) | 29, `5dd628f`; 22, `a414d6a` (sign-off at `7aaccf9`); 20, `b9c7682`; 25, `79b09c5` |
 | batch of 8,192 evenly spread pairs | at most 8,500 cycles | 7,902 (sign-off's `bench_batch_cycles`; 7,901 before the register slices on every port) | bench, `7aaccf9` |
 | latency, accepted Gaussian to first pair in a slice SRAM | at most 16 cycles | 15 for every Gaussian of the latency test, including means off each edge and corner | latency test, `ae0962b` |
 | slice size | about 25,000 cells | 23,488 at synthesis, 26,901 placed and routed | 14, `3ce56d9` |
@@ -50,10 +50,12 @@ typical-only view, so they are estimates.
 | CI time | about 20 minutes | 14 min 41 s for `bash .ci/run` on a fresh clone with an empty HOME, 13 passed and 0 failed (54 min before); the slice's bench, coverage and mutants set it (881 s); 18 min 45 s on `0dfd96b`, 13 passed and 0 failed, with a top route on 8 threads beside it | CI, `db6a21f`; `0dfd96b` |
 ## Status
 
-Signed off: the slice (`tbu_slice`), SIGNOFF PASS in run 22, the slice
-built again on this machine from the run 15 scripts (layout at commit
-`a414d6a`, whole `signoff run` at `7aaccf9`, 29 checks passed), as in
-run 16 before. The top is not signed off: its last routed layout (run 20,
+Signed off: the slice (`tbu_slice`), SIGNOFF PASS in run 29, the slice
+built by `make gds-slice abstract-slice THREADS=8` from its route stage
+(the lifted trunk guides) with the track-by-track abstract, at commit
+`5dd628f`, and signed off by `make signoff-slice-built` (29 checks passed,
+5 not applicable), as in runs 22 and 16 before. The slice still fails the
+project's own DFM check (8.02 um of trunk wire off M5-M6, listed below). The top is not signed off: its last routed layout (run 20,
 `runs/014_top_eco.rst`) fails sign-off on routing, LVS, slack, clocks and
 electrical, and on one connection that its repair stage broke (since
 fixed in the stage).
