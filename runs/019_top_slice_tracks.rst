@@ -116,7 +116,34 @@ M2 recheck 2,847, M3 spacing 2,432, M2 shorts 1,591), which are about as
 many as in run 24's first pass and are the next cause to take up
 (specification's floorplan section, band power grid; not changed here).
 
-The second pass was not finished when this record was written.
+The second pass took 1 h 18 min and left 4,166 markers (run 24: 9,262),
+2 h 41 min of routing in all (run 24: 3 h 42 min), located by the stage's
+own marker report::
+
+   area            run 24   run 28
+   over a slice     5,190      219
+   band             2,620    2,598
+   channel          1,390    1,344
+   margin, edges       60        5
+
+   run 28 by layer and type: M2 end-of-line keep-out 1,059, M3 spacing 982
+   (966 of them to VDD/VSS shapes), M4 end-of-line keep-out 370, M2
+   end-of-line spacing 236, M2 recheck 236, M3 recheck 180, M6 shorts 178,
+   M3 shorts 142, M2 shorts 107
+
+The markers over the slices are gone as a class; the band's and the
+channels' classes are as before, and M3 spacing to the supply grid's
+shapes is the largest of them (the M5 straps' via stacks every 1.35 um,
+finding 4 of the closure issue; not changed here).
+
+On its own extracted parasitics, before any repair after routing, the
+route stage reads setup -8.7 ps at SS (one endpoint, a ``port_data``
+register; run 24: -15.5 ps, TNS -73.6 ps), hold -70.1 ps at SS and -56.7
+ps at FF on scan shift inputs (run 24: -73.3 and -52.7 ps), which the
+repair stage after routing mends, and skew across the hierarchy of -13.6
+ps at SS and +25.2 ps at FF (run 24: -18.8 and +19.7 ps). These are the
+stage's estimate, not sign-off. The repair stage, GDS and sign-off were
+not run on run 28.
 
 Run 29: the slice by make
 -------------------------

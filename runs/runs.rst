@@ -321,11 +321,11 @@ was not reached.
      - ``5dd628f``
      - top
      - as run 27, with the slices' master from the track-by-track abstract, two passes, by hand, 8 threads; figures of the route stage on its extracted parasitics
-     - --
-     - --
-     - --
+     - -8.7
+     - -8.7
+     - -70.1 (SS)
      - 0
-     - 25,136 (first pass)
+     - 4,166
      - --
      - Top routes over the slices: crossing rows and one obstruction per track
    * - 29

@@ -46,7 +46,7 @@ typical-only view, so they are estimates.
 | static IR drop | 3% in all, 1.5% a level | slice 0.50% on VDD and 0.47% on VSS (sign-off); top 0.94% on VDD and 0.86% on VSS (sign-off, runs 17 and 19; not measured on runs 20 and 21) | 22, `a414d6a`; 19, `23fba07` |
 | core skew across the hierarchy | at most 100 ps | flat timing of the routed top with both slices: 142.0 ps at SS, 124.2 ps at FF (miss); run 25 on global routes (tree in two parts, long leaves cut): the top's registers 613 to 674 ps at SS (run 23: 535 to 693 ps), registers named after a port within -13.4/+28.7 ps of the mean, no clock pin over 60 ps of slew, slices' registers -25.9 ps (SS) and -3.7 ps (FF) from the top's mean | 20, `b9c7682`; 25, `79b09c5` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, with listed exclusions | CI, `db6a21f` |
-| hold at FF, DRC, LVS, routing | clean | slice: hold +2.5 ps, routing, LVS and DRC clean (SIGNOFF PASS); top: 4,254 router markers, sign-off's routing check 3,965 violations, LVS 187 shorts (miss), DRC not run since run 18; run 24 after its route stage (two passes, no repair): 9,262 router markers; run 28 (the track-by-track slice abstract): 25,136 after its first pass | 22, `a414d6a`; 20, `b9c7682`; 24, `58c4200`; 28, `5dd628f` |
+| hold at FF, DRC, LVS, routing | clean | slice: hold +2.5 ps, routing, LVS and DRC clean (SIGNOFF PASS); top: 4,254 router markers, sign-off's routing check 3,965 violations, LVS 187 shorts (miss), DRC not run since run 18; run 24 after its route stage (two passes, no repair): 9,262 router markers; run 28 (the track-by-track slice abstract, two passes, no repair): 4,166 | 22, `a414d6a`; 20, `b9c7682`; 24, `58c4200`; 28, `5dd628f` |
 | CI time | about 20 minutes | 14 min 41 s for `bash .ci/run` on a fresh clone with an empty HOME, 13 passed and 0 failed (54 min before); the slice's bench, coverage and mutants set it (881 s); 18 min 45 s on `0dfd96b`, 13 passed and 0 failed, with a top route on 8 threads beside it | CI, `db6a21f`; `0dfd96b` |
 ## Status
 
@@ -112,8 +112,11 @@ top's abstract for the SoC M7 likewise), and the global-route stage
 spreads the crossing runs by the reserved tracks of each tile row
 (`flow/top/crossing_rows.tcl`). On run 25's global routes the first pass
 then leaves 25,136 markers in 1 hour 23 minutes (run 24: 221,876 in 2
-hours 6 minutes), and the second pass was still running when this was written (run 24:
-9,262 markers after 3 hours 42 minutes in all). What is left is
+hours 6 minutes), and the route stage ends with 4,166 markers after 2 hours 41 minutes of
+routing (run 24: 9,262 after 3 hours 42 minutes), 219 of them over the
+slices (run 24: 5,190). On the stage's own extracted estimate, before any
+repair, run 28 reads setup -8.7 ps and hold -70.1 ps (scan shift inputs,
+which the repair stage mends). What is left is
 mostly the band's M2 end-of-line and M3 spacing to the supply grid's via
 stacks. Run 28 ran by hand with the stage's commands on a database built
 on the strip abstract, its slices swapped to the new one; no top has been
@@ -157,8 +160,9 @@ Open (each listed in `signoff/pending` with its figure):
 * the top's repair stage after routing, GDS, views and sign-off on the
   new tree (run 24 routed, run 25 not);
 * the top's routing: run 28's route stage (the track-by-track abstract)
-  leaves 25,136 markers after its first pass (the second not recorded
-  here); run 24's left 9,262, 5,190
+  leaves 4,166 markers: 2,598 in the band and 1,344 in the channels
+  (M2 end-of-line keep-out 1,059, M3 spacing 982, 966 of them to the
+  supply grid's shapes), 219 over the slices; run 24's left 9,262, 5,190
   over the slices; run 20 after its repair stage: 4,254 markers, 3,965
   routing violations, 187 LVS shorts, DRC not run;
 * the top's clock: sign-off's clocks check and flat timing across both
