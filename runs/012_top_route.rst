@@ -106,7 +106,7 @@ at SS and at FF.
 The layout picture was ``tbu_top_routed.png`` (1 um a pixel): the band along
 the north edge with the clock wires over it, the H-tree down the channels,
 and the register slices in the channel west of the east column. The file
-has since been drawn again from later routed tops; it now shows run 24's.
+has since been drawn again from later routed tops; it now shows run 28's.
 
 Sign-off run
 ------------

@@ -13,13 +13,14 @@ an 8-bit daisy-chained ring on its own clock. The block is built in ASAP7 at
 
 ![Routed top](runs/tbu_top_routed.png)
 
-The routed top of run 24 (commit `58c4200`, after the route stage's two
-passes): the eight slices in blue, the top's logic band along the north
+The routed top of run 28 (commit `5dd628f`, after the route stage's two
+passes, by hand on run 25's global routes with the slices' track-by-track
+abstract): the eight slices in blue, the top's logic band along the north
 edge, the register slices in the channel west of the east column, the
 keep-out in pink and the clock wires in light blue (the band's tree, the
 register column's tree, `ring_clk` along the west channel and the slice
-trunk across the row channel). It still has router markers and is not
-signed off. The picture is drawn by `flow/common/picture.py`. The routed slice is in
+trunk across the row channel). It still has 4,166 router markers and is
+not signed off. The picture is drawn by `flow/common/picture.py`. The routed slice is in
 `runs/tbu_slice_routed.png`, and the top of run 21 after its clock tree,
 with the register slices of all eight ports and the repeaters of the
 crossing nets, in `runs/tbu_top_cts.png`.
