@@ -339,3 +339,14 @@ was not reached.
      - 0
      - --
      - Top routes over the slices: crossing rows and one obstruction per track
+   * - 30
+     - ``8a46e2d``
+     - top
+     - repair stage after routing on run 28's routed top, by hand at 8 threads (3 h 14 min of routing); not filled, not signed off
+     - -9.8
+     - --
+     - -6.1
+     - --
+     - 3,927 markers
+     - --
+     - Top repair stage after routing on run 28 (run 30)

@@ -123,6 +123,17 @@ stacks. Run 28 ran by hand with the stage's commands on a database built
 on the strip abstract, its slices swapped to the new one; no top has been
 built on it by make.
 
+Run 30 (`runs/020_top_eco_run30.rst`) took run 28's routed top through
+the repair stage after routing, by hand at 8 threads with the stage's
+command at commit `8a46e2d`: hold -70.1 -> -6.1 ps and setup -8.7 ->
+-9.8 ps on the stage's own extracted estimate, 11 slew or capacitance
+violations (70 before), and 3,927 router markers after three more passes
+(3 hours 14 minutes of routing; 2,511 in the band, 1,184 in the channels,
+220 over the slices). The band's markers do not burn down with more
+passes; their M3 spacing markers sit beside the M2-M5 via stacks of the
+band's M5 straps (every 1.35 um), which is the next cause to change. Run
+30 was not filled, written to GDS or signed off.
+
 RTL freeze is declared at commit `d31ac82`. The two later RTL changes are
 listed with their reasons in the specification's "RTL freeze" section.
 
