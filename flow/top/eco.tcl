@@ -49,10 +49,14 @@ check_placement -verbose
 
 # DETAILED ROUTE
 # The router takes up the changed nets and the markers that the route
-# stage left, and revisits the whole top on its first pass.
+# stage left, and revisits the whole top on its first pass. A later call's
+# first three passes leave routed nets alone and route only the changed
+# ones (run 30: three passes took 4,166 markers to 3,927), so the passes
+# that rip up nets round each marker come from the fourth on; the run
+# stops earlier once no marker is left.
 detailed_route \
     -output_drc $reports/8_1_eco_drc.rpt \
-    -droute_end_iter 2 \
+    -droute_end_iter 10 \
     -verbose 1
 source flow/top/markers.tcl
 set markers [report_markers $reports/8_1_eco_drc.rpt 8_1_eco]
