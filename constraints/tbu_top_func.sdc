@@ -72,12 +72,18 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # Scan chain ends, south edge
 # The chains shift only in the shift mode, where these ports have their
 # budgets. In functional mode scan_in reaches only deselected scan inputs and
-# scan_out is not observed, so each path is only held to one core period. The
-# delays of 0 mark the ports as timed, since the bounds count from the pins.
-# The bound on scan_out leaves out the clock's latency, since the launching
-# register's tree would otherwise take most of the period from a path that
-# carries no functional data.
-set_input_delay 0 -clock clk [get_ports {scan_in[*]}]
+# scan_out is not observed, so each path is only held to one core period.
+# scan_in counts from the mean clock arrival, as in the shift mode, so that
+# its hold check is the port budget's and not the whole tree's latency: with
+# a delay of 0 from the clock's source, the flow put 4 to 9 hold cells (270
+# to 630 ps at SS) on each chain's input (run 31), whose delay then moved by
+# up to 111 ps between the global-route estimate and the extracted routes;
+# from the mean, no hold cell is needed there (run 34). The
+# delay of 0 on scan_out marks the port as timed, since its bound counts
+# from the pin. The bound on scan_out leaves out the clock's latency, since
+# the launching register's tree would otherwise take most of the period
+# from a path that carries no functional data.
+set_input_delay {*}$outside 0 [get_ports {scan_in[*]}]
 set_output_delay 0 -clock clk [get_ports {scan_out[*]}]
 set_max_delay 909 -from [get_ports {scan_in[*]}]
 set_max_delay 909 -ignore_clock_latency -to [get_ports {scan_out[*]}]

@@ -102,7 +102,8 @@ port                 dir  width  budget        inside the block
 
 The ring budgets are against ``ring_clk``. In ``func`` the scan ports are
 held only to one core period (909 ps, and ``scan_out`` without the clock
-latency). In ``shift`` every port but ``rst_n`` has 4.5 ns each way, the
+latency); ``scan_in`` counts from the mean clock arrival at the block's
+registers, as in ``shift``, with no hold margin asked beyond it. In ``shift`` every port but ``rst_n`` has 4.5 ns each way, the
 ring chain's ports against ``ring_clk`` and the rest against ``clk``.
 
 The block SDC takes its clock reference (``at_mean_arrival``) from a Tcl
