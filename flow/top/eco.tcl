@@ -42,6 +42,22 @@ split_slow_loads BUFx8_ASAP7_75t_L
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+# Only new and resized cells are legalized: every cell that kept its master
+# and place is locked for the legalizer, and eco_end frees it again. With
+# all cells free the legalizer moved routed neighbours as well, and the
+# router then found no access to one of them (DRT-1231 on
+# port_data[29]$_DFFE_PP_/SE, run 33).
+set block [ord::get_db_block]
+set locked 0
+dict for {name cell} $eco_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"
+        && $cell eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+        incr locked
+    }
+}
+puts "eco: $locked unchanged cells locked for legalization"
 eco_end
 check_drivers
 global_connect
@@ -54,10 +70,46 @@ check_placement -verbose
 # ones (run 30: three passes took 4,166 markers to 3,927), so the passes
 # that rip up nets round each marker come from the fourth on; the run
 # stops earlier once no marker is left.
-detailed_route \
-    -output_drc $reports/8_1_eco_drc.rpt \
-    -droute_end_iter 10 \
-    -verbose 1
+# The router can stop with DRT-1231 (a pin without an access point) on a
+# pin of a net that the edits did not touch (port_data[29]$_DFFE_PP_/SE in
+# run 33, with and without the unchanged cells locked). Each such net's
+# wire is then destroyed and the router called again, up to five times;
+# any other error stops the stage.
+proc eco_detailed_route {drc_report} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+        set failed [catch {
+            tee -variable output [list detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1]
+        } message]
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+        if {$message ne "DRT-1231" || [llength $pins] == 0} {
+            error "eco: detailed_route stopped: $message"
+        }
+        foreach {match pin_name} $pins {
+            # The router prints the database's name, whose brackets may
+            # carry backslashes.
+            set slash [string last / $pin_name]
+            set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
+            if {$inst eq "NULL"} {
+                error "eco: no instance for DRT-1231 pin $pin_name"
+            }
+            set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts "eco: DRT-1231 on $pin_name, wire of [$net getName] destroyed, routing again (attempt $attempt)"
+        }
+    }
+    error "eco: detailed_route still stops with DRT-1231 after five attempts"
+}
+eco_detailed_route $reports/8_1_eco_drc.rpt
 source flow/top/markers.tcl
 set markers [report_markers $reports/8_1_eco_drc.rpt 8_1_eco]
 check_antennas -report_file $reports/8_1_eco_antennas.rpt
