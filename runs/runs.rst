@@ -383,3 +383,36 @@ was not reached.
      - 81 markers
      - --
      - Top band grid on the M3 tracks, crossing rows on the track abstract (run 31)
+   * - 33
+     - ``a2db691``
+     - slice
+     - ``make signoff``, the slice's ``signoff run`` beside the top's build (SIGNOFF PASS, 29 passed; same database as run 31)
+     - +19.3
+     - 0.0
+     - +3.1 (FF)
+     - --
+     - 0
+     - --
+     - Top route stage to twenty passes, scan-input budget, repair-stage access (runs 33 and 34)
+   * - 33
+     - ``a2db691``
+     - top
+     - ``make signoff``: route stage with twenty passes (3 h 02 min of routing); the repair stage after routing stopped with DRT-1231 and was taken on by hand (record)
+     - 0.0
+     - 0.0
+     - -57.5
+     - 0
+     - 28 markers
+     - --
+     - Top route stage to twenty passes, scan-input budget, repair-stage access (runs 33 and 34)
+   * - 34
+     - ``a2db691`` and the SDC of ``d25ce2c``
+     - top
+     - synthesis to global route in a second checkout at 4 threads, ``scan_in`` counted from the mean clock arrival
+     - -25.9
+     - -606.4
+     - -11.8
+     - 0
+     - --
+     - --
+     - Top route stage to twenty passes, scan-input budget, repair-stage access (runs 33 and 34)
