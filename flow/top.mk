@@ -75,13 +75,13 @@ $(TOP)/6_cts.odb: $(TOP)/6_cts.stamp
 	    $(call logged,$(TOP)/logs/6_cts.log)
 
 $(TOP)/7_groute.stamp: $(TOP)/6_cts.odb FORCE
-	$(call stamp,$(TOP)/6_cts.odb $(TOP_BACKEND) flow/common/clock_tree.tcl flow/common/trunk_routes.tcl flow/top/crossing_rows.tcl flow/top/groute.tcl)
+	$(call stamp,$(TOP)/6_cts.odb $(TOP_BACKEND) flow/common/clock_tree.tcl flow/common/trunk_routes.tcl flow/top/groute.tcl)
 $(TOP)/7_groute.odb: $(TOP)/7_groute.stamp
 	$(TOP_ENV) $(TOP_VIEWS) SLICE_CLOCK_LOG=$(SLICE_CLOCK_LOG) $(OPENROAD) flow/top/groute.tcl \
 	    $(call logged,$(TOP)/logs/7_groute.log)
 
 $(TOP)/8_route.stamp: $(TOP)/7_groute.odb FORCE
-	$(call stamp,$(TOP)/7_groute.odb $(TOP_BACKEND) flow/common/clock_tree.tcl flow/top/markers.tcl flow/top/route.tcl)
+	$(call stamp,$(TOP)/7_groute.odb $(TOP_BACKEND) flow/common/clock_tree.tcl flow/top/markers.tcl flow/top/crossing_rows.tcl flow/top/route.tcl)
 $(TOP)/8_route.odb: $(TOP)/8_route.stamp
 	$(TOP_ENV) $(TOP_VIEWS) SLICE_CLOCK_LOG=$(SLICE_CLOCK_LOG) $(OPENROAD) flow/top/route.tcl \
 	    $(call logged,$(TOP)/logs/8_route.log)

@@ -1,6 +1,7 @@
 # Crossing rows: the global routes of the nets that cross a slice on its
 # reserved M6 tracks, spread so that no global-route tile row over a slice
-# carries more of them than it holds reserved tracks.
+# carries more of them than it holds reserved tracks, and so that where
+# bundles meet each row keeps a free track where one can be had.
 #
 # The global router sees the slices without their M6 obstructions (see the
 # global-route stage), so it takes a tile row over a slice at the capacity
@@ -10,15 +11,24 @@
 # router has to push the surplus onto the next rows' tracks.
 #
 # Here each tile row over a slice gets the count of reserved tracks whose
-# wire lies in it, less one for each slice M6 pin in the row. M6 runs that
-# end over a slice, or belong to a clock net, stay where they are and take
-# their rows first. A run that crosses whole slices and ends outside them
-# keeps its row if it fits and otherwise moves to the nearest row that
-# has a free reserved track over every slice it crosses. A moved run gets
-# guides on M5 and M7 along its two end tiles, from its old row to its
-# new one, with the vias between, so that the router can join it to what
-# the old row met there. Its ends lie in the channels, where M5 and M7 are
-# open.
+# wire lies in it. M6 runs that end over a slice, or belong to a clock
+# net, stay where they are and take their rows first; where they are more
+# than a row holds, the surplus is counted on the nearest rows with a free
+# track, since that is where the detailed router has to put it.
+#
+# A run that crosses whole slices and ends outside them is then placed in
+# two rounds. First each row is filled only to its share: one track less
+# than it holds where it holds two, so that a run that the detailed router
+# cannot keep on its track finds a free one beside it. Run 33 filled every
+# row over slice 2 from y = 317 to 337 um to its tracks, and all 28 of the
+# router's last markers were M6 shorts in such rows over slices 2 and 6.
+# A run keeps its row if the share allows, and otherwise moves to the
+# nearest row within the share's reach that allows it. The runs left over
+# then take the nearest row that has a free track at all, their own row
+# first. A moved run gets guides on M5 and M7 along its two end tiles,
+# from its old row to its new one, with the vias between, so that the
+# router can join it to what the old row met there. Its ends lie in the
+# channels, where M5 and M7 are open.
 
 proc crossing_rows_tracks {slice_master layer_name period} {
     # Centres of the reserved tracks, in the slice's own coordinates: the
@@ -55,23 +65,7 @@ proc crossing_rows_tracks {slice_master layer_name period} {
     return $tracks
 }
 
-proc crossing_rows_pins {slice_master layer_name} {
-    # Centres of the slice's own pins on the layer, slice coordinates.
-    set centres {}
-    foreach mterm [$slice_master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                set layer [$box getTechLayer]
-                if {$layer ne "NULL" && [$layer getName] eq $layer_name} {
-                    lappend centres [expr {([$box yMin] + [$box yMax]) / 2}]
-                }
-            }
-        }
-    }
-    return $centres
-}
-
-proc spread_crossing_rows {block slice_master layer_name period report_file {max_shift 80}} {
+proc spread_crossing_rows {block slice_master layer_name period report_file {max_shift 80} {share_reach 16}} {
     set tech [[$block getDataBase] getTech]
     set layer [$tech findLayer $layer_name]
     set below [$tech findRoutingLayer [expr {[$layer getRoutingLevel] - 1}]]
@@ -213,12 +207,37 @@ proc spread_crossing_rows {block slice_master layer_name period report_file {max
         }
     }
 
-    # Keep what fits, then move the rest to the nearest row with room.
+    # Fixed runs over their row's tracks: the surplus is counted on the
+    # nearest rows of the same slice with a free track.
+    set over_fixed 0
+    set rows_over 0
+    set spilled 0
+    foreach key [lsort [array names cap]] {
+        if {![info exists used($key)] || $used($key) <= $cap($key)} {
+            continue
+        }
+        lassign [split $key ,] name r
+        set surplus [expr {$used($key) - $cap($key)}]
+        incr over_fixed $surplus
+        incr rows_over
+        for {set d 1} {$d <= $max_shift && $surplus > 0} {incr d} {
+            foreach candidate [list [expr {$r - $d}] [expr {$r + $d}]] {
+                while {$surplus > 0 && [crossing_rows_fits cap used [list $name] $candidate 0]} {
+                    incr used($name,$candidate)
+                    incr surplus -1
+                    incr spilled
+                }
+            }
+        }
+    }
+
+    # First round: keep what fits within the rows' shares, then move the
+    # rest to the nearest row within reach whose share allows it.
     set movable [lsort -command crossing_rows_order $movable]
     set waiting {}
     foreach item $movable {
         lassign $item net r x0 x1 guides over
-        if {[crossing_rows_fits cap used $over $r]} {
+        if {[crossing_rows_fits cap used $over $r 1]} {
             foreach name $over {
                 incr used($name,$r)
             }
@@ -227,15 +246,45 @@ proc spread_crossing_rows {block slice_master layer_name period report_file {max
         }
     }
     set moved 0
+    set moved_share 0
     set shift_sum 0
     set shift_max 0
     set stuck {}
+    set left {}
     foreach item $waiting {
         lassign $item net r x0 x1 guides over
         set target ""
-        for {set d 1} {$d <= $max_shift && $target eq ""} {incr d} {
+        for {set d 1} {$d <= $share_reach && $target eq ""} {incr d} {
             foreach candidate [list [expr {$r - $d}] [expr {$r + $d}]] {
-                if {[crossing_rows_fits cap used $over $candidate]} {
+                if {[crossing_rows_fits cap used $over $candidate 1]} {
+                    set target $candidate
+                    break
+                }
+            }
+        }
+        if {$target eq ""} {
+            lappend left $item
+            continue
+        }
+        crossing_rows_move $block $layer $below $above $origin $step $net $r $target $x0 $x1 $guides
+        foreach name $over {
+            incr used($name,$target)
+        }
+        incr moved
+        incr moved_share
+        incr shift_sum [expr {abs($target - $r)}]
+        set shift_max [expr {max($shift_max, abs($target - $r))}]
+    }
+
+    # Second round: the runs left take the nearest row with a free track,
+    # their own row first.
+    set kept_full 0
+    foreach item $left {
+        lassign $item net r x0 x1 guides over
+        set target ""
+        for {set d 0} {$d <= $max_shift && $target eq ""} {incr d} {
+            foreach candidate [lsort -unique [list [expr {$r - $d}] [expr {$r + $d}]]] {
+                if {[crossing_rows_fits cap used $over $candidate 0]} {
                     set target $candidate
                     break
                 }
@@ -248,53 +297,75 @@ proc spread_crossing_rows {block slice_master layer_name period report_file {max
         foreach name $over {
             incr used($name,$target)
         }
-        foreach guide $guides {
-            odb::dbGuide_destroy $guide
+        if {$target == $r} {
+            incr kept_full
+            continue
         }
-        set y0 [expr {$origin + $target * $step}]
-        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 [expr {$y0 + $step}]] 0
-        set lo [expr {$origin + min($r, $target) * $step}]
-        set hi [expr {$origin + (max($r, $target) + 1) * $step}]
-        foreach cx [list $x0 [expr {$x1 - $step}]] {
-            set cx1 [expr {$cx + $step}]
-            foreach side [list $below $above] {
-                odb::dbGuide_create $net $side $side [odb::new_Rect $cx $lo $cx1 $hi] 0
-            }
-            foreach row [list $r $target] {
-                set ry [expr {$origin + $row * $step}]
-                odb::dbGuide_create $net $below $layer [odb::new_Rect $cx $ry $cx1 [expr {$ry + $step}]] 0
-                odb::dbGuide_create $net $layer $above [odb::new_Rect $cx $ry $cx1 [expr {$ry + $step}]] 0
-            }
-        }
+        crossing_rows_move $block $layer $below $above $origin $step $net $r $target $x0 $x1 $guides
         incr moved
         incr shift_sum [expr {abs($target - $r)}]
         set shift_max [expr {max($shift_max, abs($target - $r))}]
     }
 
-    set over_after 0
-    set rows_over 0
+    # Rows at their tracks, and rows at their tracks between two rows at
+    # theirs (no free track within a row of a run there), per slice.
+    set full 0
+    set full_run 0
+    set track_sum 0
+    set used_sum 0
+    foreach counts {slice_tracks slice_used slice_full slice_packed} {
+        set $counts [dict create]
+    }
     foreach key [array names cap] {
-        if {[info exists used($key)] && $used($key) > $cap($key)} {
-            incr over_after [expr {$used($key) - $cap($key)}]
-            incr rows_over
+        lassign [split $key ,] name r
+        set u [expr {[info exists used($key)] ? $used($key) : 0}]
+        incr track_sum $cap($key)
+        incr used_sum [expr {min($u, $cap($key))}]
+        dict incr slice_tracks $name $cap($key)
+        dict incr slice_used $name [expr {min($u, $cap($key))}]
+        dict incr slice_full $name 0
+        dict incr slice_packed $name 0
+        if {$cap($key) == 0 || $u < $cap($key)} {
+            continue
         }
+        incr full
+        dict incr slice_full $name
+        set packed 1
+        foreach n [list [expr {$r - 1}] [expr {$r + 1}]] {
+            if {[info exists cap($name,$n)] && [crossing_rows_fits cap used [list $name] $n 0]} {
+                set packed 0
+            }
+        }
+        incr full_run $packed
+        dict incr slice_packed $name $packed
     }
     set out [open $report_file w]
     puts $out "crossing rows: $layer_name runs over [llength $slices] slices"
-    puts $out "  tile rows wholly over a slice        [array size cap]"
-    puts $out "  fixed runs (end over a slice, clock) [llength $fixed]"
-    puts $out "  runs that cross whole slices         [llength $movable]"
-    puts $out "  runs over a row's tracks, before     $over_before"
-    puts $out "  runs moved                           $moved"
-    puts $out "  shift of a moved run, rows           mean [format %.2f [expr {$moved ? double($shift_sum) / $moved : 0}]], most $shift_max"
-    puts $out "  runs with no row within $max_shift rows   [llength $stuck] $stuck"
-    puts $out "  runs over a row's tracks, after      $over_after in $rows_over rows (fixed runs only)"
+    puts $out "  tile rows wholly over a slice          [array size cap]"
+    puts $out "  reserved tracks in them                $track_sum"
+    puts $out "  fixed runs (end over a slice, clock)   [llength $fixed]"
+    puts $out "  fixed runs over a row's tracks         $over_fixed in $rows_over rows, $spilled counted on rows beside"
+    puts $out "  runs that cross whole slices           [llength $movable]"
+    puts $out "  runs over a row's tracks, before       $over_before"
+    puts $out "  runs moved                             $moved ($moved_share within the rows' shares, reach $share_reach rows)"
+    puts $out "  runs kept in a row filled to its tracks $kept_full"
+    puts $out "  shift of a moved run, rows             mean [format %.2f [expr {$moved ? double($shift_sum) / $moved : 0}]], most $shift_max"
+    puts $out "  runs with no row within $max_shift rows     [llength $stuck] $stuck"
+    puts $out "  tracks taken                           $used_sum of $track_sum"
+    puts $out "  rows filled to their tracks            $full, $full_run of them between two such rows"
+    puts $out "  by slice: tracks taken, rows full, rows full between full rows"
+    foreach name [lsort [dict keys $slice_tracks]] {
+        puts $out [format "    %-10s %4d of %4d (%2.0f%%)  %4d  %4d" $name [dict get $slice_used $name] \
+            [dict get $slice_tracks $name] [expr {100.0 * [dict get $slice_used $name] / max(1, [dict get $slice_tracks $name])}] \
+            [dict get $slice_full $name] [dict get $slice_packed $name]]
+    }
     close $out
-    puts "crossing rows: $moved of [llength $movable] crossing runs moved, $over_before over before and $over_after after, [llength $stuck] without a row"
+    puts "crossing rows: $moved of [llength $movable] crossing runs moved, $over_before over before, $over_fixed fixed over after,\
+        $full rows full ($full_run between full rows), [llength $stuck] without a row"
     if {[llength $stuck] > 0} {
         error "crossing rows: no row with a free reserved track for [llength $stuck] runs: [lrange $stuck 0 9]"
     }
-    return [list $moved $over_before $over_after]
+    return [list $moved $over_before $over_fixed $full_run]
 }
 
 proc crossing_rows_order {a b} {
@@ -307,16 +378,45 @@ proc crossing_rows_order {a b} {
     return [string compare [[lindex $a 0] getName] [[lindex $b 0] getName]]
 }
 
-proc crossing_rows_fits {cap_name used_name over r} {
+proc crossing_rows_fits {cap_name used_name over r share} {
+    # Whether row r has a free track over every slice in over. With share
+    # set, a row that holds two tracks takes one run only.
     upvar 1 $cap_name cap $used_name used
     foreach name $over {
         if {![info exists cap($name,$r)]} {
             return 0
         }
+        set limit $cap($name,$r)
+        if {$share && $limit >= 2} {
+            incr limit -1
+        }
         set u [expr {[info exists used($name,$r)] ? $used($name,$r) : 0}]
-        if {$u >= $cap($name,$r)} {
+        if {$u >= $limit} {
             return 0
         }
     }
     return 1
+}
+
+proc crossing_rows_move {block layer below above origin step net r target x0 x1 guides} {
+    # The run's guides from row r to row target, with M5 and M7 guides and
+    # their vias along its two end tiles between the rows.
+    foreach guide $guides {
+        odb::dbGuide_destroy $guide
+    }
+    set y0 [expr {$origin + $target * $step}]
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 [expr {$y0 + $step}]] 0
+    set lo [expr {$origin + min($r, $target) * $step}]
+    set hi [expr {$origin + (max($r, $target) + 1) * $step}]
+    foreach cx [list $x0 [expr {$x1 - $step}]] {
+        set cx1 [expr {$cx + $step}]
+        foreach side [list $below $above] {
+            odb::dbGuide_create $net $side $side [odb::new_Rect $cx $lo $cx1 $hi] 0
+        }
+        foreach row [list $r $target] {
+            set ry [expr {$origin + $row * $step}]
+            odb::dbGuide_create $net $below $layer [odb::new_Rect $cx $ry $cx1 [expr {$ry + $step}]] 0
+            odb::dbGuide_create $net $layer $above [odb::new_Rect $cx $ry $cx1 [expr {$ry + $step}]] 0
+        }
+    }
 }

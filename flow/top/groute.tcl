@@ -150,15 +150,6 @@ foreach inst [$block getInsts] {
 }
 odb::dbLib_destroy [[ord::get_db] findLib tbu_slice_global_route]
 
-# CROSSING ROWS
-# The router above saw the slices without their M6 obstructions, so the
-# guides of the nets that cross a slice are spread over the tile rows by
-# the reserved tracks that each row holds (flow/top/crossing_rows.tcl). A
-# run with no free row within reach stops the stage.
-source flow/top/crossing_rows.tcl
-spread_crossing_rows $block $slice_master $slice_reserved_layer $slice_reserved_period \
-    $reports/7_groute_crossing_rows.rpt
-
 report_stage 7_groute global_routing
 report_crossings 7_groute
 report_top_cells 7_groute

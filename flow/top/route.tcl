@@ -20,6 +20,19 @@ if {![regexp {\n    LAYER M6 DESIGNRULEWIDTH [0-9.]+ ;} $text]} {
     error "route: the slice abstract's M6 obstructions carry no design rule width"
 }
 
+# CROSSING ROWS
+# The global router saw the slices without their M6 obstructions, so the
+# guides of the nets that cross a slice are spread over the tile rows by
+# the reserved tracks that each row holds (flow/top/crossing_rows.tcl)
+# before the detailed router reads them. A run with no free row within
+# reach stops the stage. The step lives here rather than at the end of the
+# global-route stage, so that a change to it restarts from that stage's
+# database.
+source flow/slice/settings.tcl
+source flow/top/crossing_rows.tcl
+spread_crossing_rows $block [[ord::get_db] findMaster $top_slice_master] \
+    $slice_reserved_layer $slice_reserved_period $reports/8_route_crossing_rows.rpt
+
 # DETAILED ROUTE
 # The guides come from the global route stored in the database. With the
 # slice abstract in strips, the router's track assignment put the crossing
