@@ -16,19 +16,19 @@
 # than a row holds, the surplus is counted on the nearest rows with a free
 # track, since that is where the detailed router has to put it.
 #
-# A run that crosses whole slices and ends outside them is then placed in
-# two rounds. First each row is filled only to its share: one track less
-# than it holds where it holds two, so that a run that the detailed router
-# cannot keep on its track finds a free one beside it. Run 33 filled every
-# row over slice 2 from y = 317 to 337 um to its tracks, and all 28 of the
-# router's last markers were M6 shorts in such rows over slices 2 and 6.
-# A run keeps its row if the share allows, and otherwise moves to the
-# nearest row within the share's reach that allows it. The runs left over
-# then take the nearest row that has a free track at all, their own row
-# first. A moved run gets guides on M5 and M7 along its two end tiles,
-# from its old row to its new one, with the vias between, so that the
-# router can join it to what the old row met there. Its ends lie in the
-# channels, where M5 and M7 are open.
+# The runs that cross whole slices and end outside them are then spread
+# over the rows, pushed outward from the middle of the bundle of their row
+# of slices, inner runs first. Each takes the first row at or beyond its own
+# that leaves a free track in every window of three rows round it, so that a
+# wire that the detailed router cannot keep on its track finds a free one
+# within a row. Runs keep their order and move the least that this takes.
+# Run 33 filled every row over slice 2 from y = 317 to 337 um to its tracks,
+# and all 28 of the router's last markers were M6 shorts in such rows over
+# slices 2 and 6. Where no row within reach keeps that free track, the
+# nearest row with a free track is taken. A moved run gets guides on M5 and
+# M7 along its two end tiles, from its old row to its new one, with the vias
+# between, so that the router can join it to what the old row met there.
+# Its ends lie in the channels, where M5 and M7 are open.
 
 proc crossing_rows_tracks {slice_master layer_name period} {
     # Centres of the reserved tracks, in the slice's own coordinates: the
@@ -65,11 +65,12 @@ proc crossing_rows_tracks {slice_master layer_name period} {
     return $tracks
 }
 
-proc spread_crossing_rows {block slice_master layer_name period report_file {max_shift 80} {share_reach 16}} {
+proc spread_crossing_rows {block slice_master layer_name period report_file {max_shift 80} {window 3} {jog_um 8.0}} {
     set tech [[$block getDataBase] getTech]
     set layer [$tech findLayer $layer_name]
     set below [$tech findRoutingLayer [expr {[$layer getRoutingLevel] - 1}]]
     set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+    set jog_span [expr {round($jog_um * [$block getDbUnitsPerMicron])}]
     set grid [$block getGCellGrid]
     if {$grid eq "NULL"} {
         error "crossing rows: the block has no global-route tile grid"
@@ -99,6 +100,7 @@ proc spread_crossing_rows {block slice_master layer_name period report_file {max
         set box [$inst getBBox]
         set name [$inst getName]
         dict set slice_x $name [list [$box xMin] [$box xMax]]
+        dict set slice_y $name [$box yMin]
         lassign [$inst getOrigin] ox oy
         set first [expr {([$box yMin] - $origin + $step - 1) / $step}]
         set last [expr {([$box yMax] - $origin) / $step - 1}]
@@ -231,63 +233,46 @@ proc spread_crossing_rows {block slice_master layer_name period report_file {max
         }
     }
 
-    # First round: keep what fits within the rows' shares, then move the
-    # rest to the nearest row within reach whose share allows it.
-    set movable [lsort -command crossing_rows_order $movable]
-    set waiting {}
+    # Bundle middles, by row of slices
+    set naturals [dict create]
     foreach item $movable {
         lassign $item net r x0 x1 guides over
-        if {[crossing_rows_fits cap used $over $r 1]} {
-            foreach name $over {
-                incr used($name,$r)
-            }
-        } else {
-            lappend waiting $item
-        }
+        dict lappend naturals [dict get $slice_y [lindex $over 0]] $r
     }
+    set middle [dict create]
+    dict for {slice_row list} $naturals {
+        set list [lsort -integer $list]
+        dict set middle $slice_row [lindex $list [expr {[llength $list] / 2}]]
+    }
+
+    # Push outward, inner runs first
+    set order {}
+    foreach item $movable {
+        lassign $item net r x0 x1 guides over
+        set m [dict get $middle [dict get $slice_y [lindex $over 0]]]
+        lappend order [list [expr {abs($r - $m)}] [expr {$r >= $m ? 1 : -1}] $item]
+    }
+    set order [lsort -integer -index 0 [lsort -command crossing_rows_order_entries $order]]
     set moved 0
-    set moved_share 0
+    set moved_tight 0
     set shift_sum 0
     set shift_max 0
     set stuck {}
-    set left {}
-    foreach item $waiting {
+    foreach entry $order {
+        lassign $entry distance direction item
         lassign $item net r x0 x1 guides over
         set target ""
-        for {set d 1} {$d <= $share_reach && $target eq ""} {incr d} {
-            foreach candidate [list [expr {$r - $d}] [expr {$r + $d}]] {
-                if {[crossing_rows_fits cap used $over $candidate 1]} {
-                    set target $candidate
-                    break
+        foreach spare [list $window 0] {
+            foreach sign [list $direction [expr {-$direction}]] {
+                for {set d 0} {$d <= $max_shift && $target eq ""} {incr d} {
+                    set candidate [expr {$r + $sign * $d}]
+                    if {[crossing_rows_fits cap used $over $candidate $spare]} {
+                        set target $candidate
+                    }
                 }
             }
-        }
-        if {$target eq ""} {
-            lappend left $item
-            continue
-        }
-        crossing_rows_move $block $layer $below $above $origin $step $net $r $target $x0 $x1 $guides
-        foreach name $over {
-            incr used($name,$target)
-        }
-        incr moved
-        incr moved_share
-        incr shift_sum [expr {abs($target - $r)}]
-        set shift_max [expr {max($shift_max, abs($target - $r))}]
-    }
-
-    # Second round: the runs left take the nearest row with a free track,
-    # their own row first.
-    set kept_full 0
-    foreach item $left {
-        lassign $item net r x0 x1 guides over
-        set target ""
-        for {set d 0} {$d <= $max_shift && $target eq ""} {incr d} {
-            foreach candidate [lsort -unique [list [expr {$r - $d}] [expr {$r + $d}]]] {
-                if {[crossing_rows_fits cap used $over $candidate 0]} {
-                    set target $candidate
-                    break
-                }
+            if {$target ne ""} {
+                break
             }
         }
         if {$target eq ""} {
@@ -298,11 +283,14 @@ proc spread_crossing_rows {block slice_master layer_name period report_file {max
             incr used($name,$target)
         }
         if {$target == $r} {
-            incr kept_full
             continue
         }
-        crossing_rows_move $block $layer $below $above $origin $step $net $r $target $x0 $x1 $guides
+        set west [lindex [lsort -integer [lmap name $over {lindex [dict get $slice_x $name] 0}]] 0]
+        set east [lindex [lsort -integer [lmap name $over {lindex [dict get $slice_x $name] 1}]] end]
+        crossing_rows_move $block $layer $below $above $origin $step $net $r $target $x0 $x1 $guides \
+            $west $east $jog_span
         incr moved
+        incr moved_tight [expr {$spare == 0}]
         incr shift_sum [expr {abs($target - $r)}]
         set shift_max [expr {max($shift_max, abs($target - $r))}]
     }
@@ -347,8 +335,7 @@ proc spread_crossing_rows {block slice_master layer_name period report_file {max
     puts $out "  fixed runs over a row's tracks         $over_fixed in $rows_over rows, $spilled counted on rows beside"
     puts $out "  runs that cross whole slices           [llength $movable]"
     puts $out "  runs over a row's tracks, before       $over_before"
-    puts $out "  runs moved                             $moved ($moved_share within the rows' shares, reach $share_reach rows)"
-    puts $out "  runs kept in a row filled to its tracks $kept_full"
+    puts $out "  runs moved                             $moved ($moved_tight of them with no spare track within reach)"
     puts $out "  shift of a moved run, rows             mean [format %.2f [expr {$moved ? double($shift_sum) / $moved : 0}]], most $shift_max"
     puts $out "  runs with no row within $max_shift rows     [llength $stuck] $stuck"
     puts $out "  tracks taken                           $used_sum of $track_sum"
@@ -378,29 +365,44 @@ proc crossing_rows_order {a b} {
     return [string compare [[lindex $a 0] getName] [[lindex $b 0] getName]]
 }
 
-proc crossing_rows_fits {cap_name used_name over r share} {
-    # Whether row r has a free track over every slice in over. With share
-    # set, a row that holds two tracks takes one run only.
+proc crossing_rows_fits {cap_name used_name over r window} {
+    # Whether row r has a free track over every slice in over. With a
+    # window of rows, each window of that many rows round r must keep a
+    # free track after the run is added.
     upvar 1 $cap_name cap $used_name used
     foreach name $over {
         if {![info exists cap($name,$r)]} {
             return 0
         }
-        set limit $cap($name,$r)
-        if {$share && $limit >= 2} {
-            incr limit -1
-        }
         set u [expr {[info exists used($name,$r)] ? $used($name,$r) : 0}]
-        if {$u >= $limit} {
+        if {$u >= $cap($name,$r)} {
             return 0
+        }
+        for {set first [expr {$r - $window + 1}]} {$window > 0 && $first <= $r} {incr first} {
+            set free 0
+            for {set row $first} {$row < $first + $window} {incr row} {
+                if {[info exists cap($name,$row)]} {
+                    set u [expr {[info exists used($name,$row)] ? $used($name,$row) : 0}]
+                    incr free [expr {max(0, $cap($name,$row) - $u)}]
+                }
+            }
+            if {$free < 2} {
+                return 0
+            }
         }
     }
     return 1
 }
 
-proc crossing_rows_move {block layer below above origin step net r target x0 x1 guides} {
-    # The run's guides from row r to row target, with M5 and M7 guides and
-    # their vias along its two end tiles between the rows.
+proc crossing_rows_order_entries {a b} {
+    return [crossing_rows_order [lindex $a 2] [lindex $b 2]]
+}
+
+proc crossing_rows_move {block layer below above origin step net r target x0 x1 guides west east span} {
+    # The run's guides from row r to row target. Along each end, as far as
+    # span or the slice edge (west, east), M5 and M7 guides join the two
+    # rows, with the old row's M6 and the vias between, so that the jogs of
+    # a bundle can stand side by side in the channel rather than in one tile.
     foreach guide $guides {
         odb::dbGuide_destroy $guide
     }
@@ -408,15 +410,19 @@ proc crossing_rows_move {block layer below above origin step net r target x0 x1 
     odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 [expr {$y0 + $step}]] 0
     set lo [expr {$origin + min($r, $target) * $step}]
     set hi [expr {$origin + (max($r, $target) + 1) * $step}]
-    foreach cx [list $x0 [expr {$x1 - $step}]] {
-        set cx1 [expr {$cx + $step}]
+    set ends [list [list $x0 [expr {max($x0 + $step, min($x0 + $span, $west))}]] \
+                   [list [expr {min($x1 - $step, max($x1 - $span, $east))}] $x1]]
+    foreach end $ends {
+        lassign $end ex0 ex1
         foreach side [list $below $above] {
-            odb::dbGuide_create $net $side $side [odb::new_Rect $cx $lo $cx1 $hi] 0
+            odb::dbGuide_create $net $side $side [odb::new_Rect $ex0 $lo $ex1 $hi] 0
         }
+        set ry [expr {$origin + $r * $step}]
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect $ex0 $ry $ex1 [expr {$ry + $step}]] 0
         foreach row [list $r $target] {
             set ry [expr {$origin + $row * $step}]
-            odb::dbGuide_create $net $below $layer [odb::new_Rect $cx $ry $cx1 [expr {$ry + $step}]] 0
-            odb::dbGuide_create $net $layer $above [odb::new_Rect $cx $ry $cx1 [expr {$ry + $step}]] 0
+            odb::dbGuide_create $net $below $layer [odb::new_Rect $ex0 $ry $ex1 [expr {$ry + $step}]] 0
+            odb::dbGuide_create $net $layer $above [odb::new_Rect $ex0 $ry $ex1 [expr {$ry + $step}]] 0
         }
     }
 }
