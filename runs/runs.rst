@@ -416,3 +416,47 @@ was not reached.
      - --
      - --
      - Top route stage to twenty passes, scan-input budget, repair-stage access (runs 33 and 34)
+   * - 35
+     - ``d07ceaa``
+     - slice
+     - built by make at 8 threads on a new machine from an empty build folder, then ``make signoff`` (SIGNOFF PASS, 29 passed)
+     - +16.4
+     - 0.0
+     - +2.5 (FF)
+     - --
+     - 0
+     - --
+     - Top crossing rows pushed apart, route stage clean (runs 35 and 36)
+   * - 35
+     - ``d07ceaa``
+     - top
+     - ``make signoff`` to global route, stopped in the route stage's first pass (crossing rows with a share of one track a row)
+     - -2.1
+     - -2.8
+     - -16.8
+     - 0
+     - --
+     - --
+     - Top crossing rows pushed apart, route stage clean (runs 35 and 36)
+   * - 36
+     - ``982a524``
+     - top
+     - ``make signoff``: route stage (crossing runs pushed apart, eight passes, 1 h 53 min of routing), before the repair stage after routing
+     - +16.4
+     - 0.0
+     - -36.5 (FF)
+     - 0
+     - 0 markers
+     - --
+     - Top crossing rows pushed apart, route stage clean (runs 35 and 36)
+   * - 37
+     - ``d07ceaa`` with a trunk re-route in the slice's repair stage (not landed)
+     - slice
+     - repair stage after routing on a copy of run 35's routed slice, by hand at 3 threads; stopped with DRT-1231 in the router's third pass
+     - --
+     - --
+     - --
+     - --
+     - 619 markers
+     - --
+     - Slice trunk re-route on the routed database (run 37)

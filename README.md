@@ -13,13 +13,13 @@ an 8-bit daisy-chained ring on its own clock. The block is built in ASAP7 at
 
 ![Routed top](runs/tbu_top_routed.png)
 
-The routed top of run 33 (the route stage of `make signoff` started at
-commit `a2db691`, twenty passes): the eight slices in blue, the top's logic band
-along the north edge, the register slices in the channel west of the east
-column, the keep-out in pink and the clock wires in light blue (the
-band's tree, the register column's tree, `ring_clk` along the west
-channel and the slice trunk across the row channel). It still has 28
-router markers and is not signed off. The picture is drawn by `flow/common/picture.py`. The routed slice is in
+The routed top of run 36 (the route stage of `make signoff` at commit
+`982a524`, eight passes, no router marker left): the eight slices in blue,
+the top's logic band along the north edge, the register slices in the
+channel west of the east column, the keep-out in pink and the clock wires
+in light blue (the band's tree, the register column's tree, `ring_clk`
+along the west channel and the slice trunk across the row channel). It is
+not yet repaired after routing or signed off. The picture is drawn by `flow/common/picture.py`. The routed slice is in
 `runs/tbu_slice_routed.png`, and the top of run 21 after its clock tree,
 with the register slices of all eight ports and the repeaters of the
 crossing nets, in `runs/tbu_top_cts.png`.
@@ -33,7 +33,7 @@ typical-only view, so they are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS | 1.1 GHz | slice: setup +19.3 ps, hold +3.1 ps at FF (sign-off, SIGNOFF PASS, runs 31 and 33; run 29: +16.4 and +2.5 ps); top of run 33 after its route stage: setup met (worst 0.0 ps), hold -57.5 ps on scan_in paths, before the repair stage after routing (the stage's own estimate on extracted parasitics, not sign-off); top, routed with markers and repaired after routing: setup -124.3 ps, tile-engine outputs -165.6 ps, hold -19.0 ps at FF (sign-off, miss); top of run 25 at the end of its global-route stage: setup -26.0 ps (TNS -184 ps), hold -16.2 ps at FF (the stage's own estimate, not sign-off; run 23: -32.0 and -10.9 ps, run 21: -663.6 and -66.1 ps) | 31, `9e9e7e2`; 33, `a2db691`; 29, `5dd628f`; 20, `b9c7682`; 25, `79b09c5` |
+| core clock at SS | 1.1 GHz | slice: setup +16.4 ps, hold +2.5 ps at FF (sign-off, SIGNOFF PASS, run 35 on a new machine, as run 29; runs 31 and 33: +19.3 and +3.1 ps); top of run 36 after its route stage: setup +16.4 ps, hold -36.5 ps at FF on the held te_data registers, before the repair stage after routing (the stage's own estimate on extracted parasitics, not sign-off); top of run 33 after its route stage: setup met (worst 0.0 ps), hold -57.5 ps on scan_in paths, before the repair stage after routing (the stage's own estimate on extracted parasitics, not sign-off); top, routed with markers and repaired after routing: setup -124.3 ps, tile-engine outputs -165.6 ps, hold -19.0 ps at FF (sign-off, miss); top of run 25 at the end of its global-route stage: setup -26.0 ps (TNS -184 ps), hold -16.2 ps at FF (the stage's own estimate, not sign-off; run 23: -32.0 and -10.9 ps, run 21: -663.6 and -66.1 ps) | 35, `d07ceaa`; 36, `982a524`; 31, `9e9e7e2`; 33, `a2db691`; 29, `5dd628f`; 20, `b9c7682`; 25, `79b09c5` |
 | batch of 8,192 evenly spread pairs | at most 8,500 cycles | 7,902 (sign-off's `bench_batch_cycles`; 7,901 before the register slices on every port) | bench, `7aaccf9` |
 | latency, accepted Gaussian to first pair in a slice SRAM | at most 16 cycles | 15 for every Gaussian of the latency test, including means off each edge and corner | latency test, `ae0962b` |
 | slice size | about 25,000 cells | 23,488 at synthesis, 26,901 placed and routed | 14, `3ce56d9` |
@@ -46,15 +46,16 @@ typical-only view, so they are estimates.
 | static IR drop | 3% in all, 1.5% a level | slice 0.50% on VDD and 0.47% on VSS (sign-off); top 0.94% on VDD and 0.86% on VSS (sign-off, runs 17 and 19; not measured on runs 20 and 21) | 22, `a414d6a`; 19, `23fba07` |
 | core skew across the hierarchy | at most 100 ps | flat timing of the routed top with both slices: 142.0 ps at SS, 124.2 ps at FF (miss); run 25 on global routes (tree in two parts, long leaves cut): the top's registers 613 to 674 ps at SS (run 23: 535 to 693 ps), registers named after a port within -13.4/+28.7 ps of the mean, no clock pin over 60 ps of slew, slices' registers -25.9 ps (SS) and -3.7 ps (FF) from the top's mean | 20, `b9c7682`; 25, `79b09c5` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, with listed exclusions | CI, `db6a21f` |
-| hold at FF, DRC, LVS, routing | clean | slice: hold +2.5 ps, routing, LVS and DRC clean (SIGNOFF PASS); top: 4,254 router markers, sign-off's routing check 3,965 violations, LVS 187 shorts (miss), DRC not run since run 18; run 24 after its route stage (two passes, no repair): 9,262 router markers; run 28 (the track-by-track slice abstract, two passes, no repair): 4,166; run 31 (band grid on the M3 tracks, crossing rows mended, two passes, no repair): 2,897; run 33 (the same, twenty passes, no repair): 28, all M6 shorts over slices 2 and 6 | 22, `a414d6a`; 20, `b9c7682`; 24, `58c4200`; 28, `5dd628f`; 31, `9e9e7e2`; 33, `a2db691` |
+| hold at FF, DRC, LVS, routing | clean | slice: hold +2.5 ps, routing, LVS and DRC clean (SIGNOFF PASS); top: 4,254 router markers, sign-off's routing check 3,965 violations, LVS 187 shorts (miss), DRC not run since run 18; run 24 after its route stage (two passes, no repair): 9,262 router markers; run 28 (the track-by-track slice abstract, two passes, no repair): 4,166; run 31 (band grid on the M3 tracks, crossing rows mended, two passes, no repair): 2,897; run 33 (the same, twenty passes, no repair): 28, all M6 shorts over slices 2 and 6; run 36 (crossing runs pushed apart, no repair yet): 0 after eight passes | 22, `a414d6a`; 20, `b9c7682`; 24, `58c4200`; 28, `5dd628f`; 31, `9e9e7e2`; 33, `a2db691`; 36, `982a524` |
 | CI time | about 20 minutes | 14 min 41 s for `bash .ci/run` on a fresh clone with an empty HOME, 13 passed and 0 failed (54 min before); the slice's bench, coverage and mutants set it (881 s); 18 min 45 s on `0dfd96b`, 13 passed and 0 failed, with a top route on 8 threads beside it; 13 min 47 s on `fdd4a2c` and 13 min 24 s on `0fd5898`, 13 passed and 0 failed, each with a top route on 8 threads beside it; 11 min 40 s on `d7316be`, 13 passed and 0 failed, with the top's repair stage on 8 threads beside it | CI, `db6a21f`; `0dfd96b`; `fdd4a2c`; `0fd5898`; `d7316be` |
 ## Status
 
-Signed off: the slice (`tbu_slice`), SIGNOFF PASS in run 31 (29 checks
-passed, 5 not applicable), built by make at 8 threads and signed off by
-`make signoff` at commit `9e9e7e2` beside the top's build, as in runs 29,
-22 and 16 before. The slice still fails the
-project's own DFM check (9.20 um of trunk wire off M5-M6 in run 31, listed below). The top is not signed off: its last routed layout (run 20,
+Signed off: the slice (`tbu_slice`), SIGNOFF PASS in run 35 (29 checks
+passed, 5 not applicable), built by make at 8 threads from an empty build
+folder on a new machine and signed off by `make signoff` at commit
+`d07ceaa`, as in runs 33, 31, 29, 22 and 16 before. The slice still fails
+the project's own DFM check (8.02 um of trunk wire off M5-M6, listed
+below). The top is not signed off: its last signed-off layout (run 20,
 `runs/014_top_eco.rst`) fails sign-off on routing, LVS, slack, clocks and
 electrical, and on one connection that its repair stage broke (since
 fixed in the stage).
@@ -172,9 +173,20 @@ error, destroys the named net's wire and routes again. By hand on run
 33's routed top it then stopped on a second untouched `scan_en` pin and
 was routing again at the landing time, so no figure after the repair
 stage is recorded.
-No top newer than run 20 has been filled, written to GDS or signed off;
-the next `make signoff` rebuilds the top from its floorplan, since its
-SDC changed.
+No top newer than run 20 has been filled, written to GDS or signed off.
+
+Runs 35 and 36 (`runs/023_top_crossing_push.rst`) are `make signoff` from
+an empty build folder. The tile-engine nets of the two west slices of a
+row cross the third slice in one bundle about 74 um high that asks for
+about 90% of the reserved tracks there, and the crossing-rows step had
+left it at its tracks. The step now pushes the crossing runs apart from
+the middle of each bundle, so that every window of three tile rows keeps
+a free track, and lets their jogs spread along the channel; it opens the
+route stage. Run 36's route stage then leaves no router marker after
+eight passes and 1 hour 53 minutes of routing (run 33: 28 after twenty
+passes and 3 hours 2 minutes). On its own estimate setup is met (+16.4
+ps) and hold is -36.5 ps at FF on the held `te_data` registers, for the
+repair stage after routing.
 
 RTL freeze is declared at commit `d31ac82`. The two later RTL changes are
 listed with their reasons in the specification's "RTL freeze" section.
@@ -213,11 +225,10 @@ Open (each listed in `signoff/pending` with its figure):
 
 * the top's repair stage after routing, fill, GDS, views and sign-off on
   the new tree (run 33 routed; its repair stage is in its run record);
-* the top's routing: run 33's route stage leaves 28 markers, all M6
-  shorts over slices 2 and 6 in tile rows that the crossing-rows step
-  fills to their reserved tracks (run 31's two passes left 2,897, run 28's
-  4,166), after 3 hours 2 minutes of routing; run 20 after its repair stage: 4,254 markers, 3,965
-  routing violations, 187 LVS shorts, DRC not run;
+* the top's routing after the repair stage, and its LVS and DRC: run
+  36's route stage leaves no marker (run 33: 28 M6 shorts over slices 2
+  and 6); run 20 after its repair stage: 4,254 markers, 3,965 routing
+  violations, 187 LVS shorts, DRC not run;
 * the top's clock: sign-off's clocks check and flat timing across both
   levels (142 ps of skew at SS against 100 ps, run 20) are not measured on
   the new tree; run 24 routed reads its port registers within -15.3/+44.1
@@ -231,16 +242,20 @@ Open (each listed in `signoff/pending` with its figure):
   over the slew limit (worst 539 ps, pair-pack entries), since the slew
   repair comes before it;
 * DFM compliance: 772 um of the top's clock trunk wire off M6-M7 (run 20,
-  before the combs) and 9.25 um of the slice's off M5-M6; the slice routed
-  with the lifted guides (run 26, route stage only) still leaves 8.02 um,
-  from the router's own track changes and drops to pins;
+  before the combs) and 8.02 um of the slice's off M5-M6 (run 35): the
+  trunk nets carry the tree's double-spacing rule, and their steps off
+  M5-M6 fall under the M6 supply bundles or beside pins whose M5 tracks
+  hold signal wires; a re-route of them in the repair stage (run 37,
+  `runs/024_slice_trunk_reroute.rst`) stopped with DRT-1231 and is not in
+  the flow;
 * the slice's routed utilization (55.5%) over the 52% +- 3% target, and its
   hold at FF below the 4 to 6 ps that flat timing can lose inside a block;
 * `make signoff` and `make handoff` have not been run end to end from a
   clean checkout. `make signoff` now runs the slice's sign-off beside the
-  top's build; in run 33 the top's route stage alone took 3 hours 2
-  minutes at 8 threads, and each call of the router in the repair stage
-  repeats a sweep over the whole top (about 30 minutes a pass);
+  top's build; on this machine the slice took 56 minutes to its views
+  and the top 14 minutes from floorplan to global route and 1 hour 53
+  minutes in its route stage (run 36), and each call of the router in the
+  repair stage repeats a sweep over the whole top;
 * the repair stage after routing stops with DRT-1231 (no access point)
   on `scan_en` leaf pins that no edit touched; it now routes again after
   destroying the named net's wire, and was not seen to finish (run 33);
