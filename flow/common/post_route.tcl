@@ -18,7 +18,7 @@ proc eco_begin {{lock 1}} {
     global_route -start_incremental
 }
 
-proc eco_end {} {
+proc eco_end {{route_options {}}} {
     global eco_cells
     set block [ord::get_db_block]
     detailed_placement
@@ -47,7 +47,7 @@ proc eco_end {} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -end_incremental
+    global_route -end_incremental {*}$route_options
     puts "eco: [llength $changed] new, resized or moved cells, [dict size $nets] nets to route again"
     return [llength $changed]
 }

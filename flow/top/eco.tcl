@@ -58,7 +58,11 @@ dict for {name cell} $eco_cells {
     }
 }
 puts "eco: $locked unchanged cells locked for legalization"
-eco_end
+# The global router takes the slices' reserved M6 tracks as blocked (see the
+# global-route stage), so a changed net that crosses a slice overflows
+# there, and run 36's stage stopped with GRT-0116. Its guides still lead the
+# detailed router, which sees the tracks.
+eco_end -allow_congestion
 check_drivers
 global_connect
 check_placement -verbose
