@@ -42,6 +42,60 @@ split_slow_loads BUFx8_ASAP7_75t_L
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+
+# LAST HOLD MISSES
+# The hold repair above leaves endpoints whose fast path shares its gates
+# with slower ones (run 36: the held te_data registers behind te_ready,
+# -16.2 ps at FF after 17 resizes, RSZ-0064). Each such endpoint gets a
+# delay cell on the input pin nearest to it along its fast path that has
+# 60 ps of setup slack, sized up while hold is short and setup keeps 20 ps,
+# up to three cells an endpoint.
+proc mend_hold_endpoints {hold_margin setup_margin setup_floor} {
+    set delay_cells [lmap size {1 2 3 4} {lindex [get_lib_cells */HB${size}xp67_ASAP7_75t_L] 0}]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set paths [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+        -slack_max [expr {$hold_margin * 1e-12}]]
+    set endpoints [lmap path $paths {$path pin}]
+    set inserted 0
+    set short {}
+    foreach endpoint $endpoints {
+        for {set round 0} {$round < 3 && [get_property $endpoint slack_min] < $hold_margin} {incr round} {
+            set path [lindex [find_timing_paths -path_delay min -to $endpoint] 0]
+            set target ""
+            foreach pin [[$path path] pins] {
+                if {[get_property $pin direction] eq "input" && [string first / [get_full_name $pin]] >= 0
+                    && [get_property $pin slack_max] > $setup_margin} {
+                    set target $pin
+                    break
+                }
+            }
+            if {$target eq ""} {
+                break
+            }
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $target]] getLocation] x y
+            insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $target \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name hold_end_$inserted -net_name hold_end_net_$inserted
+            incr inserted
+            # insert_buffer appends a number to the names it is given.
+            set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $target] -filter "direction == output"]]
+            for {set size 1} {$size < [llength $delay_cells] && [get_property $endpoint slack_min] < $hold_margin} {incr size} {
+                replace_cell $cell [lindex $delay_cells $size]
+                if {[get_property [get_pins -of_objects $cell -filter "direction == input"] slack_max] < $setup_floor} {
+                    replace_cell $cell [lindex $delay_cells [expr {$size - 1}]]
+                    break
+                }
+            }
+        }
+        if {[get_property $endpoint slack_min] < 0} {
+            lappend short [get_full_name $endpoint]
+        }
+    }
+    puts "eco: $inserted delay cells on the last hold misses, [llength $short] endpoints still below 0 [lrange $short 0 4]"
+}
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+mend_hold_endpoints 5 60 20
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 # Only new and resized cells are legalized: every cell that kept its master
 # and place is locked for the legalizer, and eco_end frees it again. With
 # all cells free the legalizer moved routed neighbours as well, and the
