@@ -460,3 +460,14 @@ was not reached.
      - 619 markers
      - --
      - Slice trunk re-route on the routed database (run 37)
+   * - 38
+     - ``5d2bebb``
+     - top
+     - ``make signoff`` on run 36's build folder: repair stage after routing (incremental route allowed congestion), stopped at the session's landing time
+     - --
+     - --
+     - -16.2 (FF, after the stage's edits)
+     - --
+     - 384 markers after two passes
+     - --
+     - Top repair stage after the clean route (run 38)

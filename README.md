@@ -188,6 +188,18 @@ passes and 3 hours 2 minutes). On its own estimate setup is met (+16.4
 ps) and hold is -36.5 ps at FF on the held `te_data` registers, for the
 repair stage after routing.
 
+Run 38 (`runs/025_top_repair_stage.rst`) took run 36's routed top into
+the repair stage after routing. Its incremental global route now allows
+congestion, since the global router takes the slices' reserved M6 tracks
+as blocked and run 36's own stage had stopped there (GRT-0116). The
+resizer's hold round leaves -16.2 ps at FF on held `te_data` registers
+behind `te_ready`, whose fast and slow paths share their last gates, so
+the stage now puts a delay cell on each endpoint that is left (tested by
+hand on run 36's routed top, not yet run in the stage). The router's
+first two passes there took the markers to 384, and the third stopped
+again with DRT-1231 on a scan flop's `SE` pin; the run was stopped at
+the landing time, before fill, GDS and sign-off.
+
 RTL freeze is declared at commit `d31ac82`. The two later RTL changes are
 listed with their reasons in the specification's "RTL freeze" section.
 
@@ -223,8 +235,8 @@ Closed:
 
 Open (each listed in `signoff/pending` with its figure):
 
-* the top's repair stage after routing, fill, GDS, views and sign-off on
-  the new tree (run 33 routed; its repair stage is in its run record);
+* the top's fill, GDS, views and sign-off on the new tree (run 36
+  routed clean; run 38 in its repair stage);
 * the top's routing after the repair stage, and its LVS and DRC: run
   36's route stage leaves no marker (run 33: 28 M6 shorts over slices 2
   and 6); run 20 after its repair stage: 4,254 markers, 3,965 routing
@@ -256,9 +268,11 @@ Open (each listed in `signoff/pending` with its figure):
   and the top 14 minutes from floorplan to global route and 1 hour 53
   minutes in its route stage (run 36), and each call of the router in the
   repair stage repeats a sweep over the whole top;
-* the repair stage after routing stops with DRT-1231 (no access point)
-  on `scan_en` leaf pins that no edit touched; it now routes again after
-  destroying the named net's wire, and was not seen to finish (run 33);
+* the repair stage after routing: run 38's was still routing at the
+  landing time (384 markers after two passes, then DRT-1231 on a scan flop's `SE` pin), its delay-cell step for the last hold misses
+  has not run in the stage, and run 33's stopped with DRT-1231 on
+  `scan_en` leaf pins that no edit touched (the stage now routes again
+  after destroying the named net's wire);
 
 ## Layout of the repository
 
