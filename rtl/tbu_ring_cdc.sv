@@ -66,9 +66,11 @@ module tbu_ring_cdc (
     // CORE SIDE OF THE HANDSHAKE
     logic request_core;
 
+    // The core reset leaves the request synchronizer alone, so that a request
+    // still up across the reset is not taken again as a new one.
     tbu_sync u_request_sync (
         .clk   (clk),
-        .rst_n (rst_n),
+        .rst_n (1'b1),
         .d     (request),
         .q     (request_core)
     );
@@ -79,19 +81,23 @@ module tbu_ring_cdc (
     // takes after its reset is the reload, even one started before the reset.
     logic reload_needed;
 
+    // The acknowledge falls only after its request has, in reset too, so that
+    // each acknowledge ends exactly the transfer whose request raised it.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            acknowledge   <= 1'b0;
+            acknowledge <= acknowledge && request_core;
+        end else if (config_take) begin
+            acknowledge <= 1'b1;
+        end else if (!request_core) begin
+            acknowledge <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
             reload_needed <= 1'b1;
-        end else begin
-            if (config_take) begin
-                acknowledge <= 1'b1;
-            end else if (!request_core) begin
-                acknowledge <= 1'b0;
-            end
-            if (config_take) begin
-                reload_needed <= 1'b0;
-            end
+        end else if (config_take) begin
+            reload_needed <= 1'b0;
         end
     end
 
@@ -108,16 +114,30 @@ module tbu_ring_cdc (
     end
 
     // CORE STATUS
+    // Each slice resets its status flops two clk edges after the core (its
+    // slice_rst_n, then its own reset register), so drop_seen stays clear
+    // until theirs have cleared.
+    logic [1:0] slice_reset_n;
     logic [7:0] drop_seen;
     logic       busy;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        slice_reset_n <= {slice_reset_n[0], rst_n};
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || !slice_reset_n[1]) begin
             drop_seen <= '0;
-            busy      <= 1'b0;
         end else begin
             drop_seen <= config_take ? 8'd0 : drop_seen | stat_drop;
-            busy      <= |stat_busy;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            busy <= 1'b0;
+        end else begin
+            busy <= |stat_busy;
         end
     end
 
