@@ -57,7 +57,7 @@ reason = "the slices' scan inputs pass straight through the top; in functional m
 
 [[crossing]]
 scheme = "other"
-from = ["ring_out_data[5]"]
+from = ["ring_out_data"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "chain 56 ends on the ring_clk output register and is observed only in shift mode, where its scan output is timed on ring_clk; the functional constraints hold scan_out to one core period only"
