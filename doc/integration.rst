@@ -136,7 +136,9 @@ clock          frequency                   pin      feeds
 
 Each clock must run while the reset of its domain is asserted, because
 every functional flop resets synchronously. ``ring_clk`` must also run for
-the core to reload its configuration after a core reset. The SoC must clock every node of a
+the core to reload its configuration after a core reset. At other times it
+may stop, since the core goes on with the configuration it holds, and a
+reload after a core reset waits for it. The SoC must clock every node of a
 ring chain from one ``ring_clk``. Between ``clk`` and ``ring_clk`` the block
 has only synchronizers and a four-phase handshake, each path bounded to one
 core period in the SDC.
@@ -189,10 +191,10 @@ A reset of one domain alone
   the core takes the applied configuration again before ``proj_ready``
   rises, and the source starts a new batch. During the reset
   ``STATUS.core_reset`` reads 1 over the ring, and ``DROP`` restarts from 0.
-* **Ring reset alone** clears the ring node, sets its registers to their
-  defaults and marks the applied configuration invalid. The core keeps its
-  configuration and goes on taking Gaussians. ``STATUS.stale`` reads 1 until
-  the next apply. A node in reset drives ``ring_out_valid`` low and ignores
+* **Ring reset alone** clears the ring node, sets its registers other than
+  ``DROP`` to their defaults and marks the applied configuration invalid.
+  The core keeps its configuration and goes on taking Gaussians.
+  ``STATUS.stale`` reads 1 until the next apply. A node in reset drives ``ring_out_valid`` low and ignores
   its input, so frames in flight are lost and the master must send them
   again. A byte in the first ``ring_clk`` cycle after the release is taken.
   A core reset that follows before the next apply leaves ``proj_ready``

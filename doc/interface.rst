@@ -127,7 +127,9 @@ every slice's ``te_ready`` comes from the skid flop of its register slice.
 * The top presents a beat only while it sees ``key_ready`` high. The slice
   takes every beat presented to it until it has registered a batch-end
   token, and ``key_ready`` falls within three cycles of that token reaching
-  its port if the slice has pairs to sort.
+  its port if the slice has pairs to sort. After a batch-end token, the
+  next beat may come only while ``key_ready`` is high and at least four
+  cycles after the token. An earlier beat is forbidden.
 * ``key_ready`` stays low from then until the last pass ends. A slice
   without pairs in the batch need not lower it.
 * The top counts a slice as done with a batch once eight cycles have passed
@@ -184,12 +186,12 @@ Ring registers
      - STATUS
      - 4
      - --
-     - RO. Bit 0 ``core_reset``, bit 1 ``stale``, bit 2 ``apply`` pending, bit 3 ``busy`` (any slice).
+     - RO. Bit 0 ``core_reset``, bit 1 ``stale`` (1 while no applied configuration is valid, after power-up or a ring reset until the next apply), bit 2 ``apply`` pending, bit 3 ``busy`` (any slice).
    * - 0x04
      - DROP
      - 8
-     - 0
-     - RO. Bit ``s`` is set when slice ``s`` has dropped a pair since the last core reset or since the core last took an apply.
+     - 0 at a core reset
+     - RO. Bit ``s`` is set when slice ``s`` has dropped a pair since the last core reset or since the core last took an apply. The bits come from the core, so a core reset clears them and a ring reset does not.
    * - 0x05
      - ID
      - 8
@@ -221,11 +223,11 @@ Where requests meet
    * - ring write during a batch
      - The register changes at once, and the core sees it only after the next apply.
    * - apply during a batch
-     - Taken by the core before the first Gaussian of the next batch.
+     - Taken by the core when ``proj_ready`` returns after that batch's sort, before the first Gaussian of the next batch. Until then ``CTRL.apply`` reads 1 and ``DROP`` keeps that batch's bits, for longer behind a stalled tile engine.
    * - apply in the cycle of the first handshake of a batch
      - The accepted Gaussian's batch runs on the old configuration, and the new one applies from the next batch.
    * - ring read of STATUS during a core reset
-     - ``core_reset`` reads 1, and the other bits are those of the last synchronized state.
+     - ``core_reset`` reads 1, and the other bits go on following the design. ``busy`` falls once the reset has cleared the slices, and ``stale`` and ``apply`` belong to the ring node.
    * - ring read of DROP across a core reset
      - Each bit reads either its value before the reset or 0, which is its value since the reset. No bit reads anything else.
    * - ring write of a grid register, then a core reset before the apply
@@ -235,7 +237,7 @@ Where requests meet
    * - core reset during a configuration transfer
      - The held word does not change while the transfer is under way. After the reset the core takes the applied configuration again before ``proj_ready`` rises.
    * - batches with no pairs at a slice while its earlier result drains
-     - Each gets its own empty word, in batch order, after the earlier result's last word. With four batches waiting at a slice, ``proj_ready`` stays low after the next ``proj_last``.
+     - Each gets its own empty word, in batch order, after the earlier result's last word. With the four entries of the slice's batch-order queue full, ``proj_ready`` stays low after the next ``proj_last``. Empty words already past the queue are not counted (the slice's output register and its three skid entries, and the top's register slice), so up to six more batches can wait at a port as empty words.
    * - two ring frames back to back without an idle cycle
      - The second frame's header is not taken and the frame is discarded.
    * - core reset with words waiting at tile-engine ports

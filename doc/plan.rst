@@ -275,9 +275,9 @@ Configuration written over the ring takes effect only when ``CTRL.apply``
 is written. The ring node then copies the registers into its applied
 configuration, marks it valid and hands it to the core through a four-phase
 handshake, and the core takes it before it accepts the first Gaussian of its
-next batch. An apply that arrives while a batch is in progress waits for
-that batch's last Gaussian to be accepted. Register values that were
-written but not applied never reach the core.
+next batch. An apply that arrives while a batch is in progress is taken
+when ``proj_ready`` returns after that batch's sort. Register values that
+were written but not applied never reach the core.
 
 The word that crosses to the core is held in registers without reset, which
 change only when a transfer starts. The core's status reaches the ring as
@@ -293,11 +293,15 @@ Resets
   every ``te_valid`` at the top's ports are forced low from the moment
   ``rst_n`` falls. After release, ``proj_ready`` stays low until every slice
   is out of reset and the core has reloaded the applied configuration. The
-  reload never uses registers written since the last apply. While the core
-  is in reset, ``STATUS.core_reset`` reads 1 over the ring.
-* A ring reset alone clears the ring node, its registers to their defaults
-  and the applied configuration's valid bit. The core keeps the
-  configuration it holds and goes on accepting Gaussians with it, and
+  reload never uses registers written since the last apply. If the reset
+  comes while a transfer is under way and a second apply waits, the first
+  batch after it may run on the older configuration, and every batch runs
+  on the newest once ``CTRL.apply`` reads 0. While the core is in reset,
+  ``STATUS.core_reset`` reads 1 over the ring.
+* A ring reset alone clears the ring node, its registers other than
+  ``DROP`` to their defaults and the applied configuration's valid bit.
+  The core keeps the configuration it holds and goes on accepting
+  Gaussians with it, and
   ``STATUS.stale`` reads 1 until the next apply. A core reset that follows
   finds no valid applied configuration, so ``proj_ready`` stays low until
   the next apply.
@@ -349,8 +353,9 @@ lie off each edge and corner of the screen.
 Batch cycles
 ~~~~~~~~~~~~
 
-A batch of 8,192 evenly spread pairs (1,024 a slice) is accepted in 4,096
-cycles at two pairs a cycle. Each pass reads 1,024 pairs at two a cycle in
+Evenly spread pairs are 1,024 a slice, with tiles and depths at random and
+in an order unrelated to the bank map. A batch of 8,192 of them is accepted
+in 4,096 cycles at two pairs a cycle. Each pass reads 1,024 pairs at two a cycle in
 512 cycles, plus about 50 cycles for the pipeline, the conflict FIFOs and the
 prefix sum of the next digit, so five passes take about 2,810 cycles. The
 drain takes 1,024 cycles, the top's latency 15 and the tile-engine register
@@ -362,6 +367,9 @@ A pass stalls for one cycle each time a scatter write finds its conflict
 FIFO full, and at no other time. Evenly spread keys seldom fill a FIFO, so
 after the ``proj_last`` handshake of each such batch ``proj_ready`` returns
 within 2,810 cycles, which includes the top's latency and done tracking.
+Neither this nor the 8,500-cycle bound holds for an order built against
+the bank map, which sends both lanes of every read pair to one bank in
+every pass (about 4,900 cycles from ``proj_last`` to ``proj_ready``).
 
 Floorplan and clocking
 ----------------------
