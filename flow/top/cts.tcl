@@ -113,7 +113,7 @@ report_hierarchy_skew 6_cts
 set setup_margin 20
 set hold_margin 10
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
 
 # Most hold repairs are scan shift paths between neighbouring flops. The
 # kit's delay cells are freed for them alone, since each replaces two or

@@ -5,9 +5,12 @@ source flow/top/report.tcl
 set_routing_layers -signal $top_min_layer-$top_max_layer
 
 # TIMING REPAIR
-# Clocks are still ideal, so only setup is repaired here.
+# Clocks are still ideal, so only setup is repaired here. Pin swaps are
+# left out at every setup repair of the top: the resizer's pin swap ignores
+# the crossing segments' dont_touch and stopped the tree stage of run 44
+# with ODB-0372 on a load of one.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_pin_swap
 
 # DETAILED PLACEMENT
 detailed_placement

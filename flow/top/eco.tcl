@@ -34,10 +34,11 @@ eco_figures before
 # and hold is repaired last with the kit's delay cells freed, as at the
 # clock tree stage. Cells stay free, since setup repair sizes them.
 eco_begin 0
-# Only sizing and pin swaps: on the routed top, buffer removal crashed the
-# resizer (signal 11 in stitchTrees) and new buffers stopped it with
-# RSZ-0074 (no global route for the net), both on run 19.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 500 -sequence "sizeup,swap"
+# Only sizing: on the routed top, buffer removal crashed the resizer
+# (signal 11 in stitchTrees) and new buffers stopped it with RSZ-0074 (no
+# global route for the net), both on run 19, and pin swaps ignore the
+# crossing segments' dont_touch.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 500 -sequence "sizeup"
 split_slow_loads BUFx8_ASAP7_75t_L
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5
