@@ -14,7 +14,7 @@ from tbu_model import Gaussian, Grid  # noqa: E402
 
 CASE_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
 CASE_NAMES = ("workload", "random_1", "random_2", "overflow", "empty", "depth", "reset", "ring", "config",
-              "backlog", "handoff", "reload")
+              "backlog", "handoff", "reload", "second_apply", "drop_pulse")
 
 LARGE_GRID = Grid(255, 127)
 EMPTY_WORD = model.BATCH_END | model.EMPTY

@@ -735,6 +735,109 @@ def reload():
             CaseBatch(grid_probe(rng, grids, 150), fourth, apply=True, check_drop=True)]
 
 
+# A second apply waits behind a first during an open batch, and a core reset
+# falls soon after the core takes the first. Each round has the open batch,
+# the batch that the reset cuts, fillers that the source offers until CTRL
+# reads 0, and a probe batch that must run on the second grid. Only the
+# probes reach past the second grid, so every other batch gives the same
+# words on both grids.
+SECOND_APPLY_ROUNDS = 10
+SECOND_APPLY_FILLERS = 3
+FIRST_GRID = Grid(232, 106)
+SECOND_GRID = Grid(9, 45)
+
+
+def inside_batch(rng, count):
+    gaussians = []
+    while len(gaussians) < count:
+        gaussian = random_gaussian(rng, SECOND_GRID, ordinary=True)
+        tiles = model.kept_tiles(gaussian, SECOND_GRID)
+        if tiles and tiles == model.kept_tiles(gaussian, FIRST_GRID):
+            gaussians.append(gaussian)
+    return gaussians
+
+
+# Each probe Gaussian lies 4 to 7.5 px beyond the east or south edge of the
+# second grid and keeps only its anchor tile, which is the edge tile there
+# and the next tile out on the first grid. Eight rows or columns in a run
+# move each slice's pair to the next slice, so both grids give every slice
+# the same number of words and a wrong grid shows as wrong words only.
+def grid_edge_probe(rng):
+    row = rng.randrange(SECOND_GRID.tiles_y - 8)
+    column = rng.randrange(SECOND_GRID.tiles_x - 7)
+    gaussians = []
+    for step in range(8):
+        gaussians.append(tile_gaussian(rng.getrandbits(32), SECOND_GRID.tiles_x, row + step,
+                                       rng.uniform(4.0, 7.5), CENTRE, (2, 1), (2.0, 0.0, 2.0), random_depth(rng)))
+        gaussians.append(tile_gaussian(rng.getrandbits(32), column + step, SECOND_GRID.tiles_y,
+                                       CENTRE, rng.uniform(4.0, 7.5), (1, 2), (2.0, 0.0, 2.0), random_depth(rng)))
+    rng.shuffle(gaussians)
+
+    first = model.run_batch(gaussians, FIRST_GRID).words
+    second = model.run_batch(gaussians, SECOND_GRID).words
+    if [len(words) for words in first] != [len(words) for words in second] or first == second:
+        raise AssertionError("probe batch does not tell the grids apart by words alone")
+    return gaussians
+
+
+def second_apply():
+    rng = random.Random(1300)
+    batches = [CaseBatch(grid_edge_probe(rng), SECOND_GRID, apply=True)]
+    for _ in range(SECOND_APPLY_ROUNDS):
+        batches.append(CaseBatch(inside_batch(rng, 12), SECOND_GRID))
+        batches.append(CaseBatch(inside_batch(rng, 24), FIRST_GRID))
+        for _ in range(SECOND_APPLY_FILLERS):
+            batches.append(CaseBatch(inside_batch(rng, 8), SECOND_GRID))
+        batches.append(CaseBatch(grid_edge_probe(rng), SECOND_GRID))
+    return batches
+
+
+# Each round applies the grid, resets the ring and sends a batch that a core
+# reset pulse cuts before its last Gaussian. Every slice is past 1,024 pairs
+# before the last eight Gaussians that are sent, and each of those has pairs
+# in every slice, so all slices are dropping at the pulse.
+DROP_PULSE_ROUNDS = 3
+DROP_GRID = Grid(35, 17)
+DROP_TAIL = 8
+
+
+def large_gaussian(rng, grid):
+    sigma_major = math.exp(rng.uniform(math.log(8.0), math.log(40.0)))
+    conic, variance = ellipse_conic(sigma_major, sigma_major * rng.uniform(0.3, 1.0), rng.uniform(0, math.pi))
+    opacity = rng.randint(64, 255)
+    threshold = 2 * math.log(opacity)
+    return Gaussian(rng.getrandbits(32), fixed_mean(rng.uniform(0, grid.tiles_x * 16)),
+                    fixed_mean(rng.uniform(0, grid.tiles_y * 16)),
+                    extent_code(math.sqrt(threshold * variance[0])), extent_code(math.sqrt(threshold * variance[1])),
+                    *(fp16_bits(value) for value in conic), opacity, random_depth(rng))
+
+
+def every_slice(gaussian):
+    return len({number for number, _ in model.gaussian_pairs(gaussian, DROP_GRID)}) == SLICES
+
+
+# The bench never sends the last Gaussian, which carries proj_last
+def drop_batch(rng):
+    gaussians = []
+    counts = [0] * SLICES
+    while min(counts) <= model.SLICE_CAPACITY:
+        gaussian = large_gaussian(rng, DROP_GRID)
+        for number, _ in model.gaussian_pairs(gaussian, DROP_GRID):
+            counts[number] += 1
+        gaussians.append(gaussian)
+    tail = []
+    while len(tail) < DROP_TAIL + 1:
+        gaussian = large_gaussian(rng, DROP_GRID)
+        if every_slice(gaussian):
+            tail.append(gaussian)
+    return gaussians + tail
+
+
+def drop_pulse():
+    rng = random.Random(1400)
+    return [CaseBatch(drop_batch(rng), DROP_GRID, apply=True) for _ in range(DROP_PULSE_ROUNDS)]
+
+
 CASES = {
     "workload": workload,
     "random_1": lambda: random_case(1),
@@ -748,6 +851,8 @@ CASES = {
     "backlog": backlog,
     "handoff": handoff,
     "reload": reload,
+    "second_apply": second_apply,
+    "drop_pulse": drop_pulse,
 }
 
 
@@ -796,7 +901,7 @@ def write_case(name, batches, directory, header):
         raise AssertionError(f"{name}: {gauss_count} Gaussians or {expect_count} words exceed the bench arrays")
 
     drops = " ".join(f"{drop:02x}" for _, drop in results)
-    print(f"{name:9s} {len(batches):2d} batches {gauss_count:6d} Gaussians {expect_count:6d} words  DROP {drops}")
+    print(f"{name:12s} {len(batches):2d} batches {gauss_count:6d} Gaussians {expect_count:6d} words  DROP {drops}")
 
 
 def main():
