@@ -427,14 +427,15 @@ module tbu_tb;
                 end
             end
 
-            // No handshake without a configuration
-            if (!rst_n) begin
+            // No handshake without a configuration. A pulse between two
+            // edges counts as a reset here too.
+            if (!rst_n || reset_fell) begin
                 core_configured    = 1'b0;
                 unconfigured_noted = 1'b0;
             end else if (!rst_n_before) begin
                 core_configured = applied_valid;
             end
-            rst_n_before = rst_n;
+            rst_n_before = rst_n && !reset_fell;
             if (proj_ready && !core_configured && !unconfigured_noted) begin
                 fail(applied_valid ? "proj_ready is high before the core has taken a configuration"
                                    : "proj_ready is high while no applied configuration is valid");
