@@ -1813,6 +1813,140 @@ module tbu_tb;
         wait_drained(b);
     endtask
 
+    // SECOND APPLY ACROSS A CORE RESET
+    // Each round writes two grids and applies each while a batch is open, so
+    // the second apply waits behind the first. A core reset falls 2 to 18
+    // cycles after the core takes the first, mostly before the ring has seen
+    // the take. The source opens a batch whenever proj_ready is back, and the
+    // probe sent after CTRL reads 0 must run on the second grid. The cut
+    // batch holds the first grid and the probe the second.
+    localparam int SECOND_APPLY_FILLERS = 3;    // batches offered while CTRL is polled
+
+    bit apply_read_done = 1'b0;
+
+    task automatic second_apply_round(input int round_number, input int rounds, input int b);
+        int open_batch;
+        int cut_batch;
+        int probe_batch;
+        int delay;
+        int width;
+        int index;
+        int since_return;
+        int fillers_sent;
+        bit returned;
+
+        open_batch  = b;
+        cut_batch   = b + 1;
+        probe_batch = b + 2 + SECOND_APPLY_FILLERS;
+        delay = 2 + (16 * round_number) / (rounds > 1 ? rounds - 1 : 1);
+        width = 2 + (4 * round_number) % 11;
+        phase = $sformatf("second apply round %0d", round_number);
+
+        // Both applies wait for the open batch
+        offer(batch_first[open_batch]);
+        proj_idle();
+        write_grid(cut_batch);
+        ring_write(ADDR_CTRL, 8'h01);
+        write_grid(probe_batch);
+        ring_write(ADDR_CTRL, 8'h01);
+        ring_check(ADDR_CTRL, 8'h01, 8'hFF, "CTRL with two applies waiting for the open batch");
+        ring_check(ADDR_STATUS, STATUS_APPLY, STATUS_APPLY, "STATUS.apply with two applies waiting for the open batch");
+        // The batch ends one cycle later in each round, so that the take
+        // steps across the ring_clk period
+        repeat (round_number % $rtoi(ring_period_ns / period_ns)) @(negedge clk);
+        for (int i = batch_first[open_batch] + 1; i <= batch_final[open_batch]; i++) begin
+            offer(i);
+        end
+
+        // The cut batch is offered from the cycle proj_ready returns
+        index        = batch_first[cut_batch];
+        returned     = 1'b0;
+        since_return = 0;
+        @(negedge clk);
+        drive_entry(index);
+        forever begin
+            @(posedge clk);
+            if (returned) begin
+                since_return++;
+            end
+            if (proj_ready) begin
+                returned = 1'b1;
+                index++;
+            end
+            if (returned && since_return == delay) begin
+                break;
+            end
+            if (index >= batch_final[cut_batch]) begin
+                fail($sformatf("batch %0d was sent before the core reset of round %0d", cut_batch, round_number));
+                finish_run();
+            end
+            @(negedge clk);
+            drive_entry(index);
+        end
+        #(0.3);
+        rst_n = 1'b0;
+        core_reset_checks($sformatf("%0d cycles after proj_ready returned", delay));
+        skip_batch(open_batch);
+        skip_batch(cut_batch);
+        repeat (width) @(posedge clk);
+        @(negedge clk);
+        drive_entry(batch_first[cut_batch + 1]);
+        rst_n = 1'b1;
+
+        // Fillers until CTRL reads 0, then the probe
+        apply_read_done = 1'b0;
+        fork
+            begin
+                poll_apply();
+                apply_read_done = 1'b1;
+            end
+        join_none
+        fillers_sent = 0;
+        while (fillers_sent < SECOND_APPLY_FILLERS && !apply_read_done) begin
+            for (int i = batch_first[cut_batch + 1 + fillers_sent]; i <= batch_final[cut_batch + 1 + fillers_sent]; i++) begin
+                offer(i);
+            end
+            fillers_sent++;
+        end
+        proj_idle();
+        wait (apply_read_done);
+        if (fillers_sent < SECOND_APPLY_FILLERS) begin
+            wait_drained(cut_batch + fillers_sent);
+            for (int f = fillers_sent; f < SECOND_APPLY_FILLERS; f++) begin
+                skip_batch(cut_batch + 1 + f);
+            end
+        end
+        $display("second apply round %0d: core reset %0d cycles after proj_ready returned, %0d cycles long, %0d fillers before CTRL read 0",
+                 round_number, delay, width, fillers_sent);
+        phase = $sformatf("probe of second apply round %0d", round_number);
+        offer_batch(probe_batch);
+        wait_drained(probe_batch);
+    endtask
+
+    task automatic run_second_apply_test();
+        int rounds;
+
+        rounds = (batch_count - 1) / (3 + SECOND_APPLY_FILLERS);
+        if (rounds < 1 || (batch_count - 1) % (3 + SECOND_APPLY_FILLERS) != 0 || !cfg_mem[1][16]) begin
+            fail($sformatf("the second apply case has %0d batches, not a probe and rounds of %0d", batch_count, 3 + SECOND_APPLY_FILLERS));
+            finish_run();
+        end
+        run_batch_alone(1);
+        for (int r = 0; r < rounds; r++) begin
+            second_apply_round(r, rounds, 2 + (3 + SECOND_APPLY_FILLERS) * r);
+        end
+        finish_batches();
+    endtask
+
+    // The reload run goes on with the second apply case, which also runs
+    // alone. A case is loaded once every batch
+    // of the one before has drained.
+    task automatic next_case(input string name);
+        case_name  = name;
+        load_case();
+        proj_batch = 1;
+    endtask
+
     // MAIN SEQUENCE
     initial begin
         if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -1862,7 +1996,9 @@ module tbu_tb;
                 case_name  = "backlog";
                 ready_mode = READY_RANDOM;
             end
-            "overflow", "reset", "ring", "config", "handoff", "reload": begin case_name = test_name; end
+            "overflow", "reset", "ring", "config", "handoff", "reload", "second_apply": begin
+                case_name = test_name;
+            end
             "pulse": begin case_name = "reset"; end
             default: begin
                 fail($sformatf("unknown test '%s'", test_name));
@@ -1905,7 +2041,14 @@ module tbu_tb;
                 run_handoff_test();
             join
             "reload": fork
-                run_reload_test();
+                begin
+                    run_reload_test();
+                    next_case("second_apply");
+                    run_second_apply_test();
+                end
+            join
+            "second_apply": fork
+                run_second_apply_test();
             join
             "pulse": fork
                 run_pulse_test();
