@@ -1938,8 +1938,72 @@ module tbu_tb;
         finish_batches();
     endtask
 
-    // The reload run goes on with the second apply case, which also runs
-    // alone. A case is loaded once every batch
+    // DROP ACROSS A CORE RESET PULSE
+    // A ring reset leaves no valid applied copy, so no reload clears DROP
+    // after the pulse. The pulse falls while every slice drops pairs and
+    // rises before the next clk edge. Each round sends all but the last
+    // Gaussian of its batch.
+    localparam int DROP_READ_DELAY = 200;    // ring cycles from the pulse to the DROP read
+
+    task automatic ring_reset_edge();
+        ring_lock();
+        ring_quiet("a ring reset of one edge");
+        @(negedge ring_clk);
+        ring_rst_n    = 1'b0;
+        ring_in_valid = 1'b0;
+        @(negedge ring_clk);
+        ring_rst_n     = 1'b1;
+        shadow_tiles_x = TILES_X_RESET;
+        shadow_tiles_y = TILES_Y_RESET;
+        stale_expected = 1'b1;
+        ring_unlock();
+    endtask
+
+    task automatic drop_pulse_round(input int round_number, input int rounds, input int b);
+        real offset_ns;
+        real width_ns;
+
+        offset_ns = 0.02 + 0.28 * real'(round_number) / real'(rounds > 1 ? rounds - 1 : 1);
+        width_ns  = period_ns - 0.1 - offset_ns;
+        phase     = $sformatf("drop pulse round %0d", round_number);
+        apply_grid(b);
+        ring_reset_edge();
+        ring_check(ADDR_STATUS, STATUS_STALE, STATUS_STALE, "STATUS.stale after a ring reset of one edge");
+
+        for (int i = batch_first[b]; i < batch_final[b]; i++) begin
+            offer(i);
+        end
+        #(offset_ns);
+        rst_n = 1'b0;
+        core_reset_checks($sformatf("%0.2f ns after a clk edge", offset_ns));
+        #(width_ns - 0.01);
+        rst_n = 1'b1;
+        skip_batch(b);
+        proj_idle();
+
+        phase = $sformatf("DROP after the pulse of round %0d", round_number);
+        repeat (DROP_READ_DELAY) @(negedge ring_clk);
+        ring_check(ADDR_DROP, 8'h00, 8'hFF, $sformatf("DROP %0d ring cycles after a core reset pulse %0.2f ns after a clk edge",
+                                                     DROP_READ_DELAY, offset_ns));
+        ring_check(ADDR_STATUS, STATUS_STALE, STATUS_STALE | STATUS_CORE_RESET | STATUS_APPLY,
+                   "STATUS after the core reset pulse with no valid applied copy");
+    endtask
+
+    task automatic run_drop_pulse_test();
+        for (int b = 1; b <= batch_count; b++) begin
+            if (!cfg_mem[b][16] || batch_final[b] - batch_first[b] < 2) begin
+                fail($sformatf("batch %0d of the drop pulse case has no grid to apply or too few Gaussians", b));
+                finish_run();
+            end
+        end
+        for (int b = 1; b <= batch_count; b++) begin
+            drop_pulse_round(b - 1, batch_count, b);
+        end
+        finish_batches();
+    endtask
+
+    // The reload run goes on with the second apply and drop pulse cases, and
+    // each of those tests also runs alone. A case is loaded once every batch
     // of the one before has drained.
     task automatic next_case(input string name);
         case_name  = name;
@@ -1996,7 +2060,7 @@ module tbu_tb;
                 case_name  = "backlog";
                 ready_mode = READY_RANDOM;
             end
-            "overflow", "reset", "ring", "config", "handoff", "reload", "second_apply": begin
+            "overflow", "reset", "ring", "config", "handoff", "reload", "second_apply", "drop_pulse": begin
                 case_name = test_name;
             end
             "pulse": begin case_name = "reset"; end
@@ -2045,10 +2109,15 @@ module tbu_tb;
                     run_reload_test();
                     next_case("second_apply");
                     run_second_apply_test();
+                    next_case("drop_pulse");
+                    run_drop_pulse_test();
                 end
             join
             "second_apply": fork
                 run_second_apply_test();
+            join
+            "drop_pulse": fork
+                run_drop_pulse_test();
             join
             "pulse": fork
                 run_pulse_test();
