@@ -311,7 +311,9 @@ Resets
   A node in reset drives ``ring_out_valid`` low and ignores its input, and a
   byte in the first cycle after ``ring_rst_n`` rises is taken.
 * A handshake between the domains returns to idle when either side is
-  reset, so neither side waits on a request that the other has lost.
+  reset, so neither side waits on a request that the other has lost. The
+  core's acknowledge falls only after the ring has lowered the request, in
+  a core reset too, so each acknowledge ends only its own transfer.
 
 Slice overflow
 ~~~~~~~~~~~~~~
@@ -754,3 +756,29 @@ batch. Each register slice is now also held in reset by its slice's
 output register. This adds eight flops to the top. The reset run of the
 bench covers both pulses and passes with the change, and the batch stays
 at 7,902 cycles.
+
+Core reset in the ring crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reason is two failing bench tests, ``second_apply`` and ``drop_pulse``,
+which the reload run takes after its own rounds (each also runs alone by
+its ``+test`` name).
+
+* With two applies waiting, a core reset soon after the core had taken the
+  first cleared the core's acknowledge and its request synchronizer while
+  the ring's request was still high. After the release the core took that
+  request again, and the ring read the one acknowledge twice. The second
+  ended the next transfer as taken, so the waiting apply never reached the
+  core while ``CTRL.apply`` read 0. In ``tbu_ring_cdc`` the acknowledge now
+  falls only once the synchronized request is low, in a core reset too,
+  and the core reset no longer clears the request synchronizer.
+* ``DROP`` was cleared only while ``core_rst_n`` was low, which ends two
+  ``clk`` edges before the slices' status flops reset. After a pulse
+  between two edges it kept a drop from the last cycle before a slice's
+  reset. ``drop_seen`` is now held clear for those two edges as well, from
+  a two-flop copy of the core reset, which adds two flops to the top.
+
+On the RTL before the change ``second_apply`` sends its probe on the
+first grid in 4 of its 10 rounds and ``drop_pulse`` reads ``DROP`` with
+bits set in all 3 of its rounds. With the change both pass, and so does
+every other bench run.
