@@ -113,7 +113,10 @@ report_hierarchy_skew 6_cts
 set setup_margin 20
 set hold_margin 10
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
+# Neither pin swaps nor gate clones honour the crossing segments'
+# dont_touch: on run 44 they stopped this repair with ODB-0372 and then
+# ODB-0373 on cross_404_net, a segment that ends on a gate's input.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning
 
 # Most hold repairs are scan shift paths between neighbouring flops. The
 # kit's delay cells are freed for them alone, since each replaces two or
