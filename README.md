@@ -50,14 +50,24 @@ typical-only view, so they are estimates.
 | CI time | about 20 minutes | 14 min 41 s for `bash .ci/run` on a fresh clone with an empty HOME, 13 passed and 0 failed (54 min before); the slice's bench, coverage and mutants set it (881 s); 18 min 45 s on `0dfd96b`, 13 passed and 0 failed, with a top route on 8 threads beside it; 13 min 47 s on `fdd4a2c` and 13 min 24 s on `0fd5898`, 13 passed and 0 failed, each with a top route on 8 threads beside it; 11 min 40 s on `d7316be`, 13 passed and 0 failed, with the top's repair stage on 8 threads beside it; 12 min 32 s on `975035c` on a new machine, 13 passed and 0 failed | CI, `db6a21f`; `0dfd96b`; `fdd4a2c`; `0fd5898`; `d7316be`; `975035c` |
 ## Status
 
-Signed off: the slice (`tbu_slice`), SIGNOFF PASS in run 43 (`make
-signoff` at commit `6b508e6`, 29 checks passed, setup +16.4 ps, hold
-+2.5 ps at FF), as in runs 35, 33, 31, 29, 22 and 16 before. The slice
+Signed off: the slice (`tbu_slice`), SIGNOFF PASS in run 44 (`make
+signoff` at commit `9ebb80d` from an empty build folder, 29 checks
+passed, setup +19.3 ps, hold +3.1 ps at FF), as in runs 43, 35, 33, 31,
+29, 22 and 16 before. The slice
 still fails the project's own DFM check (8.02 um of trunk wire off M5-M6;
 runs 39 to 42 in `runs/026_slice_trunk_layers.rst` cut it to 0.42 um in
 scratch, not landed).
 
-The top is not signed off. Run 43 (`runs/027_top_signoff_run43.rst`)
+The top is not signed off. Its RTL changed after run 43: the ring
+crossing's core reset now keeps the acknowledge until the request has
+fallen and holds `DROP` clear until the slices' status flops have reset
+(specification, "RTL freeze"; bench tests `second_apply` and
+`drop_pulse`, which fail on the earlier RTL). Run 44 (`make signoff` at
+`9ebb80d`) builds the top again on it; until it has been signed off, the
+top's figures below and in the targets table are run 43's, on the
+earlier RTL.
+
+Run 43 (`runs/027_top_signoff_run43.rst`)
 took run 36's clean route through the repair stage, fill, GDS, views and
 the sign-off command, the first top to get there since run 20. Sign-off's
 routing, LVS, clocks and constrained checks pass on it. It fails on:
@@ -219,8 +229,8 @@ first two passes there took the markers to 384, and the third stopped
 again with DRT-1231 on a scan flop's `SE` pin; the run was stopped at
 the landing time, before fill, GDS and sign-off.
 
-RTL freeze is declared at commit `d31ac82`. The two later RTL changes are
-listed with their reasons in the specification's "RTL freeze" section.
+RTL freeze is declared at commit `d31ac82`. The three later RTL changes
+are listed with their reasons in the specification's "RTL freeze" section.
 
 Closed:
 
