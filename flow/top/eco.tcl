@@ -36,9 +36,96 @@ eco_figures before
 eco_begin 0
 # Only sizing: on the routed top, buffer removal crashed the resizer
 # (signal 11 in stitchTrees) and new buffers stopped it with RSZ-0074 (no
-# global route for the net), both on run 19, and pin swaps ignore the
-# crossing segments' dont_touch.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 500 -sequence "sizeup"
+# global route for the net), both on run 19. Pin swaps, here and in the
+# last gasp, ignore the crossing segments' dont_touch (ODB-0372 on run 44).
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 500 -sequence "sizeup" \
+    -skip_pin_swap -skip_last_gasp
+
+# LONG WIRES ON SETUP PATHS
+# A failing path's load that sits more than 100 ps of wire from its driver
+# gets a buffer halfway along the wire (run 44: 129 ps between two of
+# rst_sync_n's buffers, from the east channel into the band).
+proc split_long_wires {buffer min_wire} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+    # The pins of every path first: reading arrivals can free the paths.
+    set paths [lmap path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+        -slack_max 0] {lmap pin [lreverse [[$path_end path] pins]] {get_full_name $pin}}]
+    set loads [dict create]
+    foreach names $paths {
+        set driver ""
+        foreach name $names {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                set driver ""
+                continue
+            }
+            if {[get_property $pin direction] eq "output"} {
+                set driver $pin
+                continue
+            }
+            if {$driver eq "" || [get_property $pin is_clock]} {
+                continue
+            }
+            set wire [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])
+                            - max([get_property $driver arrival_max_rise], [get_property $driver arrival_max_fall])}]
+            if {$wire > $min_wire} {
+                dict set loads $name [list [get_full_name $driver] $wire]
+            }
+        }
+    }
+    set inserted 0
+    dict for {load info} $loads {
+        lassign $info driver wire
+        set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $load]]]
+        if {[$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $load]]] getLocation] load_x load_y
+        if {[get_pins -quiet $driver] eq ""} {
+            continue
+        }
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $driver]]] getLocation] driver_x driver_y
+        # The midpoint, or else the middle of either L-shaped route, whichever
+        # first lies off the slices, since no cell can stand over a slice.
+        set half [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / 2}]
+        set step_x [expr {min($half, abs($load_x - $driver_x)) * ($load_x >= $driver_x ? 1 : -1)}]
+        set step_y [expr {min($half, abs($load_y - $driver_y)) * ($load_y >= $driver_y ? 1 : -1)}]
+        set rest_x [expr {($half - abs($step_y)) * ($load_x >= $driver_x ? 1 : -1)}]
+        set rest_y [expr {($half - abs($step_x)) * ($load_y >= $driver_y ? 1 : -1)}]
+        set candidates [list [list [expr {($load_x + $driver_x) / 2}] [expr {($load_y + $driver_y) / 2}]] \
+            [list [expr {$driver_x + $step_x}] [expr {$driver_y + $rest_y}]] \
+            [list [expr {$driver_x + $rest_x}] [expr {$driver_y + $step_y}]]]
+        set site ""
+        foreach point $candidates {
+            lassign $point x y
+            set over 0
+            foreach box $macros {
+                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    set over 1
+                }
+            }
+            if {!$over} {
+                set site $point
+                break
+            }
+        }
+        if {$site eq ""} {
+            puts "eco: $load, [format %.1f $wire] ps of wire from $driver, has no place off the slices"
+            continue
+        }
+        lassign $site x y
+        insert_buffer -buffer_cell $buffer -load_pins [get_pins $load] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_wire_$inserted -net_name eco_wire_net_$inserted
+        puts [format "eco: %s, %.1f ps of wire from %s, behind a %s at (%.2f, %.2f)" $load $wire $driver $buffer \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        incr inserted
+    }
+    return $inserted
+}
+split_long_wires BUFx12f_ASAP7_75t_L 100
 split_slow_loads BUFx8_ASAP7_75t_L
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5
