@@ -493,3 +493,14 @@ was not reached.
      - 388 router markers; DRC M7.S.2 318, V7.M7.EN.1 9
      - 7,492.7 (top cells)
      - Top sign-off after the clean route (run 43)
+   * - 44
+     - ``ff5c394`` (slice), ``9ebb80d`` and ``dc773ec`` (top)
+     - both
+     - ``make signoff`` from an empty build folder on the ring crossing's RTL change: slice SIGNOFF PASS; top tree stage mended twice for resizer faults, route stage 35 markers, repair stage with the long-wire step (no DRT-1231), fill, GDS, views and sign-off (netlist checks pass; slack, electrical and DRC open)
+     - -18.0 (top, sign-off)
+     - --
+     - -36.9 (shift)
+     - --
+     - 34 router markers; DRC M7.S.2 318, V7.M7.EN.1 9
+     - --
+     - Ring crossing change and the top built again (run 44)
