@@ -188,8 +188,9 @@ A reset of one domain alone
   the slices or the register slices, are lost. The tile engines see no
   ``batch_end`` word for the batch that was cut, so the SoC should reset
   them with the block or have them drop a partial batch. After the release
-  the core takes the applied configuration again before ``proj_ready``
-  rises, and the source starts a new batch. During the reset
+  the core reloads a configuration before ``proj_ready`` rises (with a
+  second apply waiting, see the specification, section Resets), and the
+  source starts a new batch. During the reset
   ``STATUS.core_reset`` reads 1 over the ring, and ``DROP`` restarts from 0.
 * **Ring reset alone** clears the ring node, sets its registers other than
   ``DROP`` to their defaults and marks the applied configuration invalid.

@@ -235,7 +235,7 @@ Where requests meet
    * - ring reset, then a core reset before an apply
      - No configuration is valid, and ``proj_ready`` stays low until the next apply.
    * - core reset during a configuration transfer
-     - The held word does not change while the transfer is under way. After the reset the core takes the applied configuration again before ``proj_ready`` rises.
+     - The held word does not change while the transfer is under way. After the reset the core reloads a configuration before ``proj_ready`` rises (with a second apply waiting, see the specification, section Resets).
    * - batches with no pairs at a slice while its earlier result drains
      - Each gets its own empty word, in batch order, after the earlier result's last word. With the four entries of the slice's batch-order queue full, ``proj_ready`` stays low after the next ``proj_last``. Empty words already past the queue are not counted (the slice's output register and its three skid entries, and the top's register slice), so up to six more batches can wait at a port as empty words.
    * - two ring frames back to back without an idle cycle
