@@ -89,14 +89,16 @@ $(TOP)/8_route.odb: $(TOP)/8_route.stamp
 # Repair on the extracted routes: setup, slew and hold, then the changed
 # nets are routed again.
 $(TOP)/8_1_eco.stamp: $(TOP)/8_route.odb FORCE
-	$(call stamp,$(TOP)/8_route.odb $(TOP)/8_route.spef $(TOP_BACKEND) flow/common/post_route.tcl flow/top/markers.tcl flow/top/eco.tcl)
+	$(call stamp,$(TOP)/8_route.odb $(TOP)/8_route.spef $(TOP_BACKEND) flow/common/post_route.tcl flow/top/markers.tcl \
+	    flow/top/port_references.tcl flow/top/grid_ends.tcl flow/top/eco.tcl)
 $(TOP)/8_1_eco.odb: $(TOP)/8_1_eco.stamp
 	$(TOP_ENV) $(TOP_VIEWS) SLICE_CLOCK_LOG=$(SLICE_CLOCK_LOG) $(OPENROAD) flow/top/eco.tcl \
 	    $(call logged,$(TOP)/logs/8_1_eco.log)
 
 # Fill, then the database, DEF, netlist and SPEF of the final layout
 $(TOP)/6_final.stamp: $(TOP)/8_1_eco.odb FORCE
-	$(call stamp,$(TOP)/8_1_eco.odb $(TOP_BACKEND) flow/common/port_nets.tcl flow/top/final.tcl)
+	$(call stamp,$(TOP)/8_1_eco.odb $(TOP_BACKEND) flow/common/port_nets.tcl flow/top/port_references.tcl \
+	    flow/top/final.tcl)
 $(TOP)/6_final.odb: $(TOP)/6_final.stamp
 	$(TOP_ENV) $(TOP_VIEWS) SLICE_CLOCK_LOG=$(SLICE_CLOCK_LOG) $(OPENROAD) flow/top/final.tcl \
 	    $(call logged,$(TOP)/logs/9_final.log)

@@ -19,6 +19,7 @@ set_routing_layers -signal $top_min_layer-$top_max_layer -clock [join $top_clock
 foreach spef_corner $session_corners {
     read_spef -corner $spef_corner $::env(LEVEL_DIR)/8_route.spef
 }
+source flow/top/port_references.tcl
 proc eco_figures {when} {
     tee -variable slews -quiet {report_check_types -max_slew -max_capacitance -violators}
     set over [regexp -all -line {\(VIOLATED\)} $slews]
@@ -27,6 +28,12 @@ proc eco_figures {when} {
     return $over
 }
 eco_figures before
+
+# GRID
+# The supply vias whose V7 cuts stand past an M7 wire's end come out first,
+# so that the router sees the grid as it is written (see grid_ends.tcl).
+source flow/top/grid_ends.tcl
+mend_grid_via_ends
 
 # EDITS
 # Setup first, since upsizing the drivers of long nets also mends most of

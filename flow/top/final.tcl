@@ -25,6 +25,7 @@ write_verilog $final.v
 # FINAL TIMING
 source flow/common/extract.tcl
 extract_and_annotate $final.spef
+source flow/top/port_references.tcl
 report_stage 6_final extracted
 report_top_cells 6_final
 report_hierarchy_skew 6_final
