@@ -49,9 +49,12 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 500 -sequence "
     -skip_pin_swap -skip_last_gasp
 
 # LONG WIRES ON SETUP PATHS
-# A failing path's load that sits more than 100 ps of wire from its driver
+# A failing path's load that sits more than 35 ps of wire from its driver
 # gets a buffer halfway along the wire (run 44: 129 ps between two of
-# rst_sync_n's buffers, from the east channel into the band).
+# rst_sync_n's buffers, from the east channel into the band; on its final
+# database proj_ready still missed setup by 17.6 ps at SS with 52 ps of
+# wire into the reset gate's NOR2, whose input slewed at 159 ps, and 38 ps
+# from the gate's buffer to the output buffer at the west edge).
 proc split_long_wires {buffer min_wire} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -132,7 +135,50 @@ proc split_long_wires {buffer min_wire} {
     }
     return $inserted
 }
-split_long_wires BUFx12f_ASAP7_75t_L 100
+split_long_wires BUFx12f_ASAP7_75t_L 35
+
+# SLOW DATA PINS
+# A failing endpoint whose data pin slews at over 60 ps, on a net with no
+# other load, gets a buffer beside the net's driver, which then drives only
+# the buffer (run 44: the held te_data registers of slice 7 sit in the east
+# column, 13 fF of wire from their AOI21x1 gates, whose output slewed at 183
+# ps at SS; setup -18.0 ps into te_data[343]). On run 44's final database,
+# with placement estimates, such a buffer on 19 endpoints took
+# te_data[343] from -45.6 to -23.8 ps and te_data[336] from -48.2 to -25.1
+# ps.
+proc buffer_slow_endpoints {buffer min_slew} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set endpoints [lmap path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+        -slack_max 0] {get_full_name [$path_end pin]}]
+    set inserted 0
+    foreach name $endpoints {
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [get_property $pin direction] ne "input"
+            || [get_property $pin slew_max] <= $min_slew} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net isDoNotTouch] || [$db_net getSigType] eq "CLOCK"
+            || [llength [get_pins -of_objects $net -filter "direction == input"]] != 1} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+        set slew [get_property $pin slew_max]
+        insert_buffer -buffer_cell $buffer -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_slow_$inserted -net_name eco_slow_net_$inserted
+        puts [format "eco: %s slews at %.1f ps, a %s beside its driver %s" $name $slew $buffer \
+            [get_full_name $driver]]
+        incr inserted
+    }
+    return $inserted
+}
+buffer_slow_endpoints BUFx6f_ASAP7_75t_L 60
 split_slow_loads BUFx8_ASAP7_75t_L
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5
