@@ -504,3 +504,25 @@ was not reached.
      - 34 router markers; DRC M7.S.2 318, V7.M7.EN.1 9
      - --
      - Ring crossing change and the top built again (run 44)
+   * - 45
+     - ``e4448ee``
+     - both
+     - ``make signoff`` on run 44's build folder: slice SIGNOFF PASS; top repair stage with sign-off's port references and the grid's via ends mended, fill, GDS, views and sign-off (DRC, hold and shift hold pass; slack, electrical open)
+     - -19.1 (top, sign-off)
+     - --
+     - +1.5 (FF)
+     - --
+     - 34 router markers; DRC clean
+     - 7,557.9 (top cells)
+     - Sign-off's port references and the grid's via ends (runs 45 and 46)
+   * - 46
+     - ``3fe55a0``
+     - top
+     - run 44's top copied to a second build folder up to its route stage; repair stage with run 45's changes, the 35 ps long-wire step and buffers at slow data pins, fill, GDS, views and sign-off (no slice sign-off in that folder)
+     - -6.5 (top, sign-off, proj_ready; -1.0 inside)
+     - --
+     - +1.5 (FF)
+     - --
+     - 34 router markers; DRC clean
+     - 7,560.3 (top cells)
+     - Sign-off's port references and the grid's via ends (runs 45 and 46)

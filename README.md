@@ -13,8 +13,8 @@ an 8-bit daisy-chained ring on its own clock. The block is built in ASAP7 at
 
 ![Routed top](runs/tbu_top_routed.png)
 
-The routed top of run 44 (`make signoff` from an empty build folder,
-repair stage at commit `dc773ec`, 34 router markers left): the eight
+The routed top of run 46 (repair stage at commit `3fe55a0` on run 44's
+routed top, 34 router markers left): the eight
 slices in blue, the top's logic band along the north edge, the register
 slices in the channel west of the east column, the keep-out in pink and
 the clock wires in light blue. The picture is drawn by `flow/common/picture.py`. The routed slice is in
@@ -31,7 +31,7 @@ typical-only view, so they are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS | 1.1 GHz | top of run 44, on the ring crossing change, routed, repaired and signed off: setup -18.0 ps (te_ready to te_data), output setup -17.6 ps (proj_ready), hold -13.7 ps at FF and -36.9 ps in shift mode (sign-off, miss); slice: setup +19.3 ps, hold +3.1 ps at FF (run 44, SIGNOFF PASS), setup +16.4 ps, hold +2.5 ps at FF (sign-off, SIGNOFF PASS, runs 43 and 35, as run 29; runs 31 and 33: +19.3 and +3.1 ps); top of run 43, routed, repaired and signed off: setup -9.2 ps (te_ready to te_data), hold -31.5 ps in shift mode (scan_in[56]) (sign-off, miss); top of run 36 after its route stage: setup +16.4 ps, hold -36.5 ps at FF on the held te_data registers, before the repair stage after routing (the stage's own estimate on extracted parasitics, not sign-off); top of run 33 after its route stage: setup met (worst 0.0 ps), hold -57.5 ps on scan_in paths, before the repair stage after routing (the stage's own estimate on extracted parasitics, not sign-off); top, routed with markers and repaired after routing: setup -124.3 ps, tile-engine outputs -165.6 ps, hold -19.0 ps at FF (sign-off, miss); top of run 25 at the end of its global-route stage: setup -26.0 ps (TNS -184 ps), hold -16.2 ps at FF (the stage's own estimate, not sign-off; run 23: -32.0 and -10.9 ps, run 21: -663.6 and -66.1 ps) | 44, `9ebb80d` and `dc773ec`; 43 and 35, `6b508e6` and `d07ceaa`; 36, `982a524`; 31, `9e9e7e2`; 33, `a2db691`; 29, `5dd628f`; 20, `b9c7682`; 25, `79b09c5` |
+| core clock at SS | 1.1 GHz | top of run 46, repair stage at `3fe55a0` on run 44's routed top: output setup -6.5 ps (proj_ready), setup -1.0 ps (proj_data[19] to port_data[19]), hold +1.5 ps at FF, shift mode met (sign-off, miss); top of run 45 (`make signoff` at `e4448ee`): setup -19.1 ps (te_ready to te_data), output setup -15.0 ps, hold +1.5 ps at FF (sign-off, miss); top of run 44, on the ring crossing change, routed, repaired and signed off: setup -18.0 ps (te_ready to te_data), output setup -17.6 ps (proj_ready), hold -13.7 ps at FF and -36.9 ps in shift mode (sign-off, miss); slice: setup +19.3 ps, hold +3.1 ps at FF (run 44, SIGNOFF PASS), setup +16.4 ps, hold +2.5 ps at FF (sign-off, SIGNOFF PASS, runs 43 and 35, as run 29; runs 31 and 33: +19.3 and +3.1 ps); top of run 43, routed, repaired and signed off: setup -9.2 ps (te_ready to te_data), hold -31.5 ps in shift mode (scan_in[56]) (sign-off, miss); top of run 36 after its route stage: setup +16.4 ps, hold -36.5 ps at FF on the held te_data registers, before the repair stage after routing (the stage's own estimate on extracted parasitics, not sign-off); top of run 33 after its route stage: setup met (worst 0.0 ps), hold -57.5 ps on scan_in paths, before the repair stage after routing (the stage's own estimate on extracted parasitics, not sign-off); top, routed with markers and repaired after routing: setup -124.3 ps, tile-engine outputs -165.6 ps, hold -19.0 ps at FF (sign-off, miss); top of run 25 at the end of its global-route stage: setup -26.0 ps (TNS -184 ps), hold -16.2 ps at FF (the stage's own estimate, not sign-off; run 23: -32.0 and -10.9 ps, run 21: -663.6 and -66.1 ps) | 46, `3fe55a0`; 45, `e4448ee`; 44, `9ebb80d` and `dc773ec`; 43 and 35, `6b508e6` and `d07ceaa`; 36, `982a524`; 31, `9e9e7e2`; 33, `a2db691`; 29, `5dd628f`; 20, `b9c7682`; 25, `79b09c5` |
 | batch of 8,192 evenly spread pairs | at most 8,500 cycles | 7,902 (sign-off's `bench_batch_cycles`; 7,901 before the register slices on every port) | bench, `7aaccf9` |
 | latency, accepted Gaussian to first pair in a slice SRAM | at most 16 cycles | 15 for every Gaussian of the latency test, including means off each edge and corner | latency test, `ae0962b` |
 | slice size | about 25,000 cells | 23,488 at synthesis, 26,901 placed and routed | 14, `3ce56d9` |
@@ -42,17 +42,18 @@ typical-only view, so they are estimates.
 | scan chains | at most 1,000 flops | slice 6 of 733 to 734; top 8 of 993 to 994 on `clk` and 1 of 114 on `ring_clk` | 14, `3ce56d9`; 21, `05ecd26` |
 | SLVT share | at most 35% | 0% (LVT only) | own check on the RTL at freeze, `d31ac82` |
 | static IR drop | 3% in all, 1.5% a level | slice 0.50% on VDD and 0.47% on VSS (sign-off); top 0.94% on VDD and 0.86% on VSS (sign-off, run 44, as runs 17 and 19) | 22, `a414d6a`; 44, `dc773ec` |
-| core skew across the hierarchy | at most 100 ps | flat timing of the routed top with both slices: 142.0 ps at SS, 124.2 ps at FF (miss); run 25 on global routes (tree in two parts, long leaves cut): the top's registers 613 to 674 ps at SS (run 23: 535 to 693 ps), registers named after a port within -13.4/+28.7 ps of the mean, no clock pin over 60 ps of slew, slices' registers -25.9 ps (SS) and -3.7 ps (FF) from the top's mean | 20, `b9c7682`; 25, `79b09c5` |
+| core skew across the hierarchy | at most 100 ps | flat timing of run 45's routed top with both slices: 113.9 ps at SS (miss), 93.7 ps at FF; run 20: 142.0 ps at SS, 124.2 ps at FF (miss); run 25 on global routes (tree in two parts, long leaves cut): the top's registers 613 to 674 ps at SS (run 23: 535 to 693 ps), registers named after a port within -13.4/+28.7 ps of the mean, no clock pin over 60 ps of slew, slices' registers -25.9 ps (SS) and -3.7 ps (FF) from the top's mean | 45, `e4448ee`; 20, `b9c7682`; 25, `79b09c5` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, with listed exclusions | CI, `db6a21f` |
-| hold at FF, DRC, LVS, routing | clean | slice: hold +2.5 ps, routing, LVS and DRC clean (SIGNOFF PASS); top: run 44 (sign-off): routing and LVS pass, DRC 318 M7.S.2 and 9 V7.M7.EN.1 markers at run 43's places (miss), 34 router markers left by the repair stage; run 43 (sign-off): routing and LVS pass, DRC 318 M7.S.2 and 9 V7.M7.EN.1 markers (miss), 388 router markers left by the repair stage; run 20: 4,254 router markers, sign-off's routing check 3,965 violations, LVS 187 shorts (miss), DRC not run since run 18; run 24 after its route stage (two passes, no repair): 9,262 router markers; run 28 (the track-by-track slice abstract, two passes, no repair): 4,166; run 31 (band grid on the M3 tracks, crossing rows mended, two passes, no repair): 2,897; run 33 (the same, twenty passes, no repair): 28, all M6 shorts over slices 2 and 6; run 36 (crossing runs pushed apart, no repair yet): 0 after eight passes | 22, `a414d6a`; 44, `dc773ec`; 43, `6b508e6`; 20, `b9c7682`; 24, `58c4200`; 28, `5dd628f`; 31, `9e9e7e2`; 33, `a2db691`; 36, `982a524` |
+| hold at FF, DRC, LVS, routing | clean | slice: hold +2.5 ps, routing, LVS and DRC clean (SIGNOFF PASS); top: runs 45 and 46 (sign-off): DRC, routing and LVS pass, hold +1.5 ps at FF, 34 router markers left by the repair stage; run 44 (sign-off): routing and LVS pass, DRC 318 M7.S.2 and 9 V7.M7.EN.1 markers at run 43's places (miss), 34 router markers left by the repair stage; run 43 (sign-off): routing and LVS pass, DRC 318 M7.S.2 and 9 V7.M7.EN.1 markers (miss), 388 router markers left by the repair stage; run 20: 4,254 router markers, sign-off's routing check 3,965 violations, LVS 187 shorts (miss), DRC not run since run 18; run 24 after its route stage (two passes, no repair): 9,262 router markers; run 28 (the track-by-track slice abstract, two passes, no repair): 4,166; run 31 (band grid on the M3 tracks, crossing rows mended, two passes, no repair): 2,897; run 33 (the same, twenty passes, no repair): 28, all M6 shorts over slices 2 and 6; run 36 (crossing runs pushed apart, no repair yet): 0 after eight passes | 22, `a414d6a`; 45, `e4448ee`; 46, `3fe55a0`; 44, `dc773ec`; 43, `6b508e6`; 20, `b9c7682`; 24, `58c4200`; 28, `5dd628f`; 31, `9e9e7e2`; 33, `a2db691`; 36, `982a524` |
 | CI time | about 20 minutes | 14 min 41 s for `bash .ci/run` on a fresh clone with an empty HOME, 13 passed and 0 failed (54 min before); the slice's bench, coverage and mutants set it (881 s); 18 min 45 s on `0dfd96b`, 13 passed and 0 failed, with a top route on 8 threads beside it; 13 min 47 s on `fdd4a2c` and 13 min 24 s on `0fd5898`, 13 passed and 0 failed, each with a top route on 8 threads beside it; 11 min 40 s on `d7316be`, 13 passed and 0 failed, with the top's repair stage on 8 threads beside it; 12 min 32 s on `975035c` on a new machine, 13 passed and 0 failed; 11 min 27 s on `9ebb80d`, 13 passed and 0 failed, with the top's route stage on 8 threads beside it | CI, `db6a21f`; `0dfd96b`; `fdd4a2c`; `0fd5898`; `d7316be`; `975035c`; `9ebb80d` |
 ## Status
 
 Signed off: the slice (`tbu_slice`), SIGNOFF PASS in run 44 (`make
 signoff` at commit `9ebb80d` from an empty build folder, 29 checks
-passed, setup +19.3 ps, hold +3.1 ps at FF), as in runs 43, 35, 33, 31,
-29, 22 and 16 before. The slice
-still fails the project's own DFM check (8.02 um of trunk wire off M5-M6;
+passed, setup +19.3 ps, hold +3.1 ps at FF) and again in run 45 on the
+same slice (`e4448ee`), as in runs 43, 35, 33, 31, 29, 22 and 16 before.
+The slice still fails the project's own DFM check (9.20 um of trunk wire
+off M5-M6 in run 45, 8.02 um in run 35;
 runs 39 to 42 in `runs/026_slice_trunk_layers.rst` cut it to 0.42 um in
 scratch, not landed).
 
@@ -61,22 +62,43 @@ crossing's core reset now keeps the acknowledge until the request has
 fallen and holds `DROP` clear until the slices' status flops have reset
 (specification, "RTL freeze"; bench tests `second_apply` and
 `drop_pulse`, which fail on the earlier RTL). Run 44
-(`runs/028_top_ring_crossing_run44.rst`) is `make signoff` from an empty
-build folder on it, with the top's stages from the tree stage on at
-`9ebb80d` and its repair stage at `dc773ec`. The route stage left 35
-router markers and the repair stage 34 (run 43: 388), with no DRT-1231.
-At sign-off, structure, equivalence, rtl, the gate-level bench, power, IR,
-crossings, routing, LVS, clocks and constrained pass (the run itself
-still read the first seven as failures, since their pending rows were
-listed; they are closed now). It fails on:
+(`runs/028_top_ring_crossing_run44.rst`) built it from an empty build
+folder. Runs 45 and 46 (`runs/029_top_port_references_runs45_46.rst`)
+redo its repair stage and everything after it:
 
-* slack: setup -18.0 ps at SS on `te_ready[7]` to `te_data[343]` (the
-  held `te_data` registers in the column are clocked about 80 ps before
-  the mean arrival that `te_ready` is timed from), output setup -17.6 ps
-  on `proj_ready` from the core reset synchronizer, hold -13.7 ps at FF on
-  `te_ready[1]` and -36.9 ps in shift mode on `scan_in[56]`;
-* DRC: 318 M7.S.2 and 9 V7.M7.EN.1 markers at the same places as run 43 (M7.S.2 from (157.01, 395.23), V7.M7.EN.1 at y 408.69), so they come from a fixed structure and not from the routes;
-* electrical: 1 slew buffer input at 368 ps against 0.32 ns.
+* The flow picked each port budget's reference register when it read the
+  constraints, before any parasitics and against both corners, while
+  sign-off picks it on extracted wires one corner at a time; the repair
+  stage now sets the budgets again from sign-off's registers after reading
+  its SPEF (`flow/top/port_references.tcl`), and gives the ring chain's
+  scan input the shift mode's budget. Its hold repair then saw and mended
+  the misses that run 44's sign-off found (te_ready at FF, `scan_in[56]`
+  in shift mode).
+* The supply grid put V7 cuts past the ends of M7 wires (519 vias); the
+  repair stage takes them out and puts single cuts back
+  (`flow/top/grid_ends.tcl`). DRC passes.
+* Run 46 (`3fe55a0`, the current flow) also buffers wires of over 35 ps on
+  failing setup paths and slow data pins of failing endpoints.
+
+Run 45 is `make signoff` at `e4448ee` on run 44's build folder (slice
+SIGNOFF PASS again). Run 46 ran the top's repair stage, fill, GDS, views
+and sign-off at `3fe55a0` in a second build folder copied from run 44's
+stages up to the route stage, with no sign-off run of the slice there, so
+its `levels` check failed and its power left out the slices (run 45:
+451.58 mW); the project's own checks were not run on it. At run 46's
+sign-off, hold (FF, and shift mode), DRC, routing, LVS, clocks,
+equivalence, the gate-level bench, crossings and IR pass. It fails on:
+
+* slack: output setup -6.5 ps at SS on `proj_ready`, from the core reset
+  synchronizer that synthesis merges with the tile-engine one and that
+  sits in the east channel, across the top to the west edge; setup -1.0
+  ps at SS on `proj_data[19]` to `port_data[19]` (2 endpoints). Run 45:
+  -19.1 ps (`te_ready[1]` to `te_data[81]`, 32 endpoints) and -15.0 ps at
+  `proj_ready`;
+* electrical: 1 pin at 372 ps against 0.32 ns, the input of a slew buffer
+  that the repair stage put beside its one load, 124 um from the driver,
+  so the wire stays in front of it;
+* record: the recorded figures are still run 20's.
 
 Two resizer faults stopped run 44's tree stage (pin swaps and gate clones
 ignore the crossing segments' `dont_touch`, ODB-0372 and ODB-0373), so the
@@ -84,9 +106,11 @@ top's setup repairs now leave both out. Synthesis merges the tile-engine
 ports' reset synchronizer into the core's and holds it in the east
 channel, which put 129 ps of wire on `rst_sync_n` into the band (global
 route: -95.5 ps); the repair stage now buffers such wires on failing
-paths (-88.6 to -39.4 ps on its own estimate), and the merge itself is
-open. The project's own checks after the sign-off command (flat timing,
-scan shift, four-state, DFM) were not read for this record.
+paths, and the merge itself is open. Of the project's own checks after
+run 45's sign-off, scan shift (68), four-state (14), SLVT share and IR sum
+pass; flat timing (setup -20.9 ps at SS, hold -1.6 ps at FF, skew 113.9 ps
+at SS), DFM (trunk wire off the trunk layers) and the slice's target
+check (utilization 55.5%) fail.
 
 Run 21 (`runs/015_top_crossings.rst`) rebuilt the top with a register
 slice on every tile-engine port (RTL change after the freeze, commits
