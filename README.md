@@ -45,7 +45,7 @@ typical-only view, so they are estimates.
 | core skew across the hierarchy | at most 100 ps | flat timing of run 45's routed top with both slices: 113.9 ps at SS (miss), 93.7 ps at FF; run 20: 142.0 ps at SS, 124.2 ps at FF (miss); run 25 on global routes (tree in two parts, long leaves cut): the top's registers 613 to 674 ps at SS (run 23: 535 to 693 ps), registers named after a port within -13.4/+28.7 ps of the mean, no clock pin over 60 ps of slew, slices' registers -25.9 ps (SS) and -3.7 ps (FF) from the top's mean | 45, `e4448ee`; 20, `b9c7682`; 25, `79b09c5` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels, with listed exclusions | CI, `db6a21f` |
 | hold at FF, DRC, LVS, routing | clean | slice: hold +2.5 ps, routing, LVS and DRC clean (SIGNOFF PASS); top: runs 45 and 46 (sign-off): DRC, routing and LVS pass, hold +1.5 ps at FF, 34 router markers left by the repair stage; run 44 (sign-off): routing and LVS pass, DRC 318 M7.S.2 and 9 V7.M7.EN.1 markers at run 43's places (miss), 34 router markers left by the repair stage; run 43 (sign-off): routing and LVS pass, DRC 318 M7.S.2 and 9 V7.M7.EN.1 markers (miss), 388 router markers left by the repair stage; run 20: 4,254 router markers, sign-off's routing check 3,965 violations, LVS 187 shorts (miss), DRC not run since run 18; run 24 after its route stage (two passes, no repair): 9,262 router markers; run 28 (the track-by-track slice abstract, two passes, no repair): 4,166; run 31 (band grid on the M3 tracks, crossing rows mended, two passes, no repair): 2,897; run 33 (the same, twenty passes, no repair): 28, all M6 shorts over slices 2 and 6; run 36 (crossing runs pushed apart, no repair yet): 0 after eight passes | 22, `a414d6a`; 45, `e4448ee`; 46, `3fe55a0`; 44, `dc773ec`; 43, `6b508e6`; 20, `b9c7682`; 24, `58c4200`; 28, `5dd628f`; 31, `9e9e7e2`; 33, `a2db691`; 36, `982a524` |
-| CI time | about 20 minutes | 14 min 41 s for `bash .ci/run` on a fresh clone with an empty HOME, 13 passed and 0 failed (54 min before); the slice's bench, coverage and mutants set it (881 s); 18 min 45 s on `0dfd96b`, 13 passed and 0 failed, with a top route on 8 threads beside it; 13 min 47 s on `fdd4a2c` and 13 min 24 s on `0fd5898`, 13 passed and 0 failed, each with a top route on 8 threads beside it; 11 min 40 s on `d7316be`, 13 passed and 0 failed, with the top's repair stage on 8 threads beside it; 12 min 32 s on `975035c` on a new machine, 13 passed and 0 failed; 11 min 27 s on `9ebb80d`, 13 passed and 0 failed, with the top's route stage on 8 threads beside it | CI, `db6a21f`; `0dfd96b`; `fdd4a2c`; `0fd5898`; `d7316be`; `975035c`; `9ebb80d` |
+| CI time | about 20 minutes | 14 min 41 s for `bash .ci/run` on a fresh clone with an empty HOME, 13 passed and 0 failed (54 min before); the slice's bench, coverage and mutants set it (881 s); 18 min 45 s on `0dfd96b`, 13 passed and 0 failed, with a top route on 8 threads beside it; 13 min 47 s on `fdd4a2c` and 13 min 24 s on `0fd5898`, 13 passed and 0 failed, each with a top route on 8 threads beside it; 11 min 40 s on `d7316be`, 13 passed and 0 failed, with the top's repair stage on 8 threads beside it; 12 min 32 s on `975035c` on a new machine, 13 passed and 0 failed; 11 min 27 s on `9ebb80d`, 13 passed and 0 failed, with the top's route stage on 8 threads beside it; 12 min 59 s on `e4260f6`, 13 passed and 0 failed, on an idle machine | CI, `db6a21f`; `0dfd96b`; `fdd4a2c`; `0fd5898`; `d7316be`; `975035c`; `9ebb80d`; `e4260f6` |
 ## Status
 
 Signed off: the slice (`tbu_slice`), SIGNOFF PASS in run 44 (`make
